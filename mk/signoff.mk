@@ -1,23 +1,23 @@
 # Full build and sign-off of both levels
 
-SIGNOFF_JOBS ?= 4
+SIGNOFF_TILE_JOBS ?= 4
+SIGNOFF_COLUMN_JOBS ?= 8
 SIGNOFF_RESULT := build/signoff/result.txt
+SIGNOFF_LOGS := build/signoff/logs
 
-# the project's own checks, run after the sign-off command at both levels
+# the project's own checks, run after the sign-off command at both levels (several read its parasitics and reports)
 SIGNOFF_OWN_CHECKS := scan-shift-final scan-shift-column xstate check-flat check-clock check-ir check-slvt check-floorplan-final
 
-.PHONY: signoff signoff-build signoff-tile signoff-column scan-shift-final check-floorplan-final
+# the verdict lines that a step's log may end on
+SIGNOFF_VERDICT := 'SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)|CHECK (PASS|FAIL)|SCAN (PASS|FAIL)|XSTATE (PASS|FAIL)|check_floorplan: (PASS|FAIL) (tile|column)'
 
-# Build both levels to GDS, ECO included, and the tile's views for the column.
-signoff-build:
-	$(MAKE) --no-print-directory tile-finish tile-views
-	$(MAKE) --no-print-directory column-finish
+.PHONY: signoff signoff-tile signoff-column scan-shift-final check-floorplan-final
 
 signoff-tile:
-	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/tile.toml -j $(SIGNOFF_TILE_JOBS)
 
 signoff-column:
-	signoff run signoff/column.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/column.toml -j $(SIGNOFF_COLUMN_JOBS)
 
 # the tile's chains in its final netlist
 scan-shift-final:
@@ -28,19 +28,41 @@ check-floorplan-final:
 	openroad -python -no_init flow/check_floorplan.py --level tile --odb build/tile/final.odb
 	openroad -python -no_init flow/check_floorplan.py --level column --odb build/column/final.odb
 
-# Run every step even when one fails, so that each miss is known, and fail at the end if any step failed. The tile's
-# run must come first, because the column's check of levels reads it.
-signoff: signoff-build
-	@mkdir -p $(dir $(SIGNOFF_RESULT))
-	@echo "make signoff at commit $$(git rev-parse --short HEAD), $$(date -u '+%Y-%m-%d %H:%M UTC')" > $(SIGNOFF_RESULT).part
+# One step: its log in $(SIGNOFF_LOGS), and a line "step verdict last-verdict-line" in $(SIGNOFF_LOGS)/step.line.
+define signoff_step
+$(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+if [ $$? -eq 0 ]; then verdict=pass; else verdict=FAIL; fi; \
+last=$$(grep -a -E $(SIGNOFF_VERDICT) $(SIGNOFF_LOGS)/$(1).log | tail -n 1); \
+echo "$(1) $$verdict $$last" > $(SIGNOFF_LOGS)/$(1).line
+endef
+
+# The tile is built first. Its sign-off run then goes side by side with the column's build, which needs only the
+# tile's views; the column's run starts when both have ended, since its check of levels reads the tile's run. Every
+# step runs even when one fails, so that each miss is known, and the target fails at the end if any step failed.
+signoff:
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@echo "make signoff at commit $$(git rev-parse --short HEAD), started $$(date -u '+%Y-%m-%d %H:%M UTC')" > $(SIGNOFF_RESULT).part
+	@$(call signoff_step,tile-build)
+	@( $(call signoff_step,signoff-tile) ) & \
+	$(call signoff_step,column-build); \
+	wait
+	@$(call signoff_step,signoff-column)
+	@for step in $(SIGNOFF_OWN_CHECKS); do $(call signoff_step,$$step); done
 	@failed=0; \
-	for step in signoff-tile signoff-column $(SIGNOFF_OWN_CHECKS); do \
-	  echo "signoff: $$step"; \
-	  mkdir -p build/signoff/logs; \
-	  if $(MAKE) --no-print-directory $$step > build/signoff/logs/$$step.log 2>&1; then verdict=pass; else verdict=FAIL; failed=1; fi; \
-	  last=$$(grep -a -E 'SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)|CHECK (PASS|FAIL)|SCAN (PASS|FAIL)|XSTATE (PASS|FAIL)|check_floorplan: (PASS|FAIL) (tile|column)' build/signoff/logs/$$step.log | tail -n 1); \
-	  echo "$$step $$verdict $$last" | tee -a $(SIGNOFF_RESULT).part; \
+	for step in tile-build signoff-tile column-build signoff-column $(SIGNOFF_OWN_CHECKS); do \
+	  line=$$(cat $(SIGNOFF_LOGS)/$$step.line 2>/dev/null || echo "$$step FAIL no result"); \
+	  echo "$$line" >> $(SIGNOFF_RESULT).part; \
+	  case "$$line" in "$$step pass"*) ;; *) failed=1;; esac; \
 	done; \
+	echo "ended $$(date -u '+%Y-%m-%d %H:%M UTC')" >> $(SIGNOFF_RESULT).part; \
 	mv $(SIGNOFF_RESULT).part $(SIGNOFF_RESULT); \
-	echo "signoff: results in $(SIGNOFF_RESULT)"; \
+	cat $(SIGNOFF_RESULT); \
 	exit $$failed
+
+.PHONY: tile-build column-build
+# both levels to GDS, ECO included; the tile's views for the column
+tile-build:
+	$(MAKE) --no-print-directory tile-finish tile-views
+
+column-build:
+	$(MAKE) --no-print-directory column-finish

@@ -103,7 +103,7 @@ cache folder.
 | Command | What it does |
 |---|---|
 | `make test` | the checks of every landing (CI runs it through `.ci/run`; about 17 minutes from a clean checkout): the sign-off command's lock, design, bench, coverage and mutants checks, the tile through global placement, the floorplan check, and the early sign-off of both levels |
-| `make signoff` | both levels to GDS, the sign-off command on the tile and then the column, and the project's own checks; results in build/signoff/result.txt |
+| `make signoff` | the tile to GDS; its sign-off run beside the column's build to GDS; the column's run; the project's own checks; logs in build/signoff/logs, results in build/signoff/result.txt |
 | `make tile-finish`, `make column-finish` | each level to its final database, netlist, SPEF and GDS, one saved database a stage; the tile's ECO stage is `make tile-eco` |
 | `make tile-views` | the tile's abstract LEF and Liberty at SS, TT and FF, and its clock insertion |
 | `make bench` | the ten testbench runs, locally with Verilator |
