@@ -6,6 +6,9 @@ COLUMN_REPORTS := $(COLUMN_BUILD)/reports
 COLUMN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 COLUMN_COMMON := flow/common/platform.tcl flow/common/libraries.tcl flow/column/macros.tcl
 COLUMN_STAMP := python3 flow/common/stamp.py
+# The sign-off's feed points, from the power grid's bump list. After a change to the grid, write them anew with
+# make column-pdn COLUMN_WRITE_BUMPS=1; otherwise the grid stage fails when they differ.
+COLUMN_BUMPS := signoff/column.bumps.toml
 PLL_VIEWS := views/tmt_pll/tmt_pll.lef $(foreach corner,ss tt ff,views/tmt_pll/tmt_pll_$(corner).lib)
 
 # The tile's abstract and timing views come from its routed database and extracted parasitics. Its final files are
@@ -119,6 +122,8 @@ $(COLUMN_BUILD)/2_floorplan.odb: $(COLUMN_BUILD)/floorplan.hash | $(COLUMN_BUILD
 $(COLUMN_BUILD)/3_pdn.odb: $(COLUMN_BUILD)/pdn.hash | $(COLUMN_BUILD)/2_floorplan.odb
 	$(call column_run,3_pdn,openroad -no_init -exit flow/column/pdn.tcl)
 	@grep '^pdn: .*bump' $(COLUMN_LOGS)/3_pdn.log | sed 's/^/column: /'
+	@python3 flow/column/bump_sources.py $(COLUMN_REPORTS)/bumps.txt $(COLUMN_BUMPS) \
+	  $(if $(filter 1,$(COLUMN_WRITE_BUMPS)),,--check) || { rm -f $@; exit 1; }
 
 # global placement, then repair and detailed placement
 $(COLUMN_BUILD)/4_1_global.odb: $(COLUMN_BUILD)/global.hash | $(COLUMN_BUILD)/3_pdn.odb

@@ -177,8 +177,12 @@ $gate connect $trunk_net
 [$gate getInst] setPlacementStatus PLACED
 
 # Lay the trunk east along the north band to the spine and down the spine to the middle of the tile array, with a
-# buffer beside the mux, since its AO22 cannot drive the run, and then one at most every 100 um.
-set trunk_master BUFx16f_ASAP7_75t_$primary_tag
+# buffer beside the mux, since its AO22 cannot drive the run, and then one at most every 100 um. The mux, the trunk
+# and the H are SLVT, which took 66 ps off the tile clock pins at SS against LVT and keeps the tiles' registers inside
+# the insertion limit. Every sink shares them, so the skew does not change.
+set trunk_master BUFx16f_ASAP7_75t_$vt_tag(SLVT)
+regsub {_[A-Z]+$} [[$mux getMaster] getName] _$vt_tag(SLVT) mux_master
+$mux swapMaster [[ord::get_db] findMaster $mux_master]
 set trunk_step 100.0
 set root_y [expr {([lindex $row_ys 0] + [lindex $row_ys end]) / 2}]
 set east_run [expr {$spine_x - $mux_x - 2.0}]

@@ -30,21 +30,27 @@ add_global_connection -net VDDA -inst_pattern "^[$pll getName]\$" -pin_pattern {
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDA
 
-# Rails on M1 and M2, straps on M5 and M6 over the standard cells, M7 over everything to reach the tiles' M6 pins,
-# and M8 and M9 at 18 um, so that the straps of each rail are 36 um apart and each carries its bumps. Every strap
-# names its nets, because the core grid would otherwise carry VDDA too.
+# Rails on M1 and M2 and straps on M5 and M6 over the standard cells. M7 runs at 10.8 um over the whole core and at
+# 2.72 um over the tiles, where no signal takes M7 and each tile's 72 mW comes up through its M6 pins. M8 interleaves
+# the rails every 3 um, and M9 carries each rail in bands of three straps under a 16 um bump, one band every 36 um.
+# Straps on M8 and M9 stay below the decks' 2 um width limit. Every strap names its nets, because the core grid would
+# otherwise carry VDDA too.
 set strap_pitch 36.0
-set strap_width 1.6
-set strap_offset 9.0
+set strap_width 1.92
+set band_straps 3
+set band_step 6.0
+set band_offset 13.89
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
-foreach layer {M8 M9} {
-  add_pdn_stripe -grid core -layer $layer -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
-    -pitch $strap_pitch -offset $strap_offset -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {3.0 - $strap_width}] -pitch 6.0 -offset 1.0 \
+  -nets {VDD VSS}
+for {set strap 0} {$strap < $band_straps} {incr strap} {
+  add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
+    -pitch $strap_pitch -offset [expr {$band_offset + $strap * $band_step}] -nets {VDD VSS}
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -54,16 +60,19 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Join the tiles' M6 pins to the M7 straps.
+# Join the tiles' M6 pins to their own dense M7 straps, and those to M8.
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells tmt_tile -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 0.544 -pitch 2.72 -offset 1.0 -nets {VDD VSS}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch 0.078
 
 # The PLL's halo is its ring, so that no core strap enters the ring. Its own M9 straps carry VDDA from its bump and
-# VSS down to its M8 pins, with the VSS straps in line with the core's so that they can be joined across the ring.
+# VSS down to its M8 pins, with the VSS straps in line with the middle strap of a core VSS band so that they can be
+# joined across the ring.
 set ring 10.0
 set pll_x [expr {[[$pll getBBox] xMin] / double($dbu)}]
 set pll_y0 [expr {[[$pll getBBox] yMin] / double($dbu)}]
-set first_vss [expr {$strap_offset + $strap_pitch / 2}]
+set first_vss [expr {$band_offset + ($band_straps / 2) * $band_step + $strap_pitch / 2}]
 set vss_x [expr {$first_vss + ceil(($pll_x + $strap_width - $first_vss) / $strap_pitch) * $strap_pitch}]
 define_pdn_grid -name pll -voltage_domains CORE -macro -instances [$pll getName] -halo [lrepeat 4 $ring]
 add_pdn_stripe -grid pll -layer M9 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
@@ -80,7 +89,7 @@ set joins 0
 foreach wire [$vss getSWires] {
   foreach box [$wire getWires] {
     if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-    if {[$box yMin] < round($pll_y0 * $dbu)} continue
+    if {[$box yMin] < round(($pll_y0 - $ring / 2) * $dbu)} continue
     set x0 [$box xMin]
     set x1 [$box xMax]
     set top [$box yMin]
@@ -122,25 +131,49 @@ foreach net_name {VDD VSS VDDA} {
   }
 }
 
-# List the bump sites, one every 36 um along each M9 strap, as feed points for the drop analysis.
+# List the bumps, one every 36 um or less along each band of M9 straps, as feed points for the drop analysis: the
+# middle of the bump and 6 um either side of it, on each strap of its band.
 set bumps [open $reports/bumps.txt w]
 foreach net_name {VDD VSS VDDA} {
-  set count 0
+  set straps {}
   foreach wire [[$block findNet $net_name] getSWires] {
     foreach box [$wire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set low [expr {[$box yMin] / double($dbu)}]
-      set high [expr {[$box yMax] / double($dbu)}]
-      set sites [expr {max(1, int(ceil(($high - $low) / $strap_pitch)))}]
-      set step [expr {($high - $low) / $sites}]
-      for {set site 0} {$site < $sites} {incr site} {
-        puts $bumps [format "%s M9 %.3f %.3f" $net_name $x [expr {$low + ($site + 0.5) * $step}]]
-        incr count
-      }
+      lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box yMax] / double($dbu)}]]
     }
   }
-  puts "pdn: $count bump sites on $net_name"
+
+  # Group the straps into bands by place, and each band's straps by extent, since the ring cuts some of them.
+  set groups [dict create]
+  set band_x ""
+  foreach strap [lsort -real -index 0 $straps] {
+    lassign $strap x low high
+    if {$band_x eq "" || $x - $last_x > $band_step + 1.0} {
+      set band_x $x
+    }
+    set last_x $x
+    dict lappend groups [list $band_x [format %.3f $low] [format %.3f $high]] $x
+  }
+
+  # skip the short joins across the ring
+  set count 0
+  dict for {key xs} $groups {
+    lassign $key band_x low high
+    if {$high - $low < $strap_pitch / 2} continue
+    set sites [expr {max(1, int(ceil(($high - $low) / $strap_pitch)))}]
+    set step [expr {($high - $low) / $sites}]
+    for {set site 0} {$site < $sites} {incr site} {
+      set y [expr {$low + ($site + 0.5) * $step}]
+      foreach x $xs {
+        foreach offset {-6.0 0.0 6.0} {
+          puts $bumps [format "%s M9 %.3f %.3f" $net_name $x [expr {$y + $offset}]]
+        }
+      }
+      incr count
+    }
+  }
+  puts "pdn: $count bumps on $net_name"
 }
 close $bumps
 
