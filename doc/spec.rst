@@ -694,14 +694,58 @@ The core VDD grid stops at the PLL ring, the ring and the PLL carry only VDDA an
 M8, and VDD, VSS and VDDA are fed from bumps on M9. VDDA has a bump of its own above the PLL.
 
 The bump pitch is sized from the density of the tiles, not from the die average. A tile draws
-about 50 mW (estimate) over its 0.0159 mm\ :sup:`2` core, about 3.2 W/mm\ :sup:`2`, while the
-die average is about 2.7 W/mm\ :sup:`2`. For a mesh fed from bumps the drop grows with the
-current density and with the square of the pitch. A first estimate of the M8 and M9 mesh
-gives 1.64% at a 40 um pitch over 3.2 W/mm\ :sup:`2`, above the column's 1.5%. The largest
-pitch within 1.5% is 40 x sqrt(1.5 / 1.64) = 38.3 um. The bumps of each rail are therefore at
-most 36 um apart, which gives about 1.33% (estimate), with the sources spread over each
-bump's footprint. These figures are estimates until the column's IR check has been run on the
-workload's power.
+about 72 mW in its sign-off run over its 0.0173 mm\ :sup:`2` outline, about 4.2 W/mm\ :sup:`2`,
+while the die average is about 3.4 W/mm\ :sup:`2`. The bumps of each rail are at most 36 um apart.
+
+In the kit's sign-off resistances M7, M8 and M9 all have 0.4 ohm a square. The decks allow at
+most 2 um of width on M8 and M9, and M7's width table ends at 0.544 um, so the grid gains
+conductance by strap count, not width:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Layer
+     - Straps
+   * - M1, M2
+     - rails on every row
+   * - M5, M6
+     - VDD and VSS pairs every 5.4 um over the standard cells
+   * - M7
+     - 0.544 um pairs every 10.8 um over the core and every 2.72 um over the tiles, joined to the
+       tiles' M6 pins
+   * - M8
+     - 1.92 um straps every 3 um, VDD and VSS in turn
+   * - M9
+     - bands of three 1.92 um straps 6 um apart, one band of each rail every 36 um, VDD bands
+       west of each tile's centre and VSS bands east of it
+
+Each bump is a 16 um pad over one band, and the drop analysis feeds every strap of its band at
+the pad's middle and 6 um either side. Column signals take no M7 over the tiles, so the dense M7
+there costs no routing.
+
+The sign-off's solver brings a tile's current into its M6 pins along the tile's centre line. The
+current then runs along the 0.288 um M6 pins (1.3 ohm a micron) to the nearest M7 straps, so the
+M7 pitch over the tiles sets most of the column's drop. The grid's variants were compared on the
+power grid database with the sign-off's resistances, feed points and power (run record
+column-r13):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Grid
+     - VDD drop
+   * - 1.6 um M8 and M9 straps, one per rail every 36 um, M7 every 10.8 um
+     - 10.96%
+   * - M8 and M9 meshes as above, M7 every 10.8 um
+     - 2.09%
+   * - and M7 every 5.4 um over the core
+     - 1.64%
+   * - and M7 every 5.44 um over the tiles only
+     - 1.12%
+   * - and M7 every 2.72 um over the tiles only (the grid above)
+     - 1.00%
 
 Power
 -----

@@ -41,7 +41,7 @@ define column_run
 endef
 
 .PHONY: column-synth column-floorplan column-pdn column-global column-place column-cts column-grt column-route \
-  column-finish tile-views check-floorplan COLUMN_FORCE
+  column-eco column-finish tile-views check-floorplan COLUMN_FORCE
 
 column-synth: $(COLUMN_BUILD)/synth.v
 column-floorplan: $(COLUMN_BUILD)/2_floorplan.odb
@@ -51,6 +51,7 @@ column-place: $(COLUMN_BUILD)/4_place.odb
 column-cts: $(COLUMN_BUILD)/5_cts.odb
 column-grt: $(COLUMN_BUILD)/6_1_grt.odb
 column-route: $(COLUMN_BUILD)/6_route.odb
+column-eco: $(COLUMN_BUILD)/6_eco.odb
 column-finish: $(COLUMN_BUILD)/final.gds
 tile-views: $(TILE_VIEW_FILES)
 
@@ -91,7 +92,11 @@ $(COLUMN_BUILD)/grt.hash: $(COLUMN_BUILD)/cts.hash COLUMN_FORCE
 $(COLUMN_BUILD)/route.hash: $(COLUMN_BUILD)/grt.hash COLUMN_FORCE
 	@$(COLUMN_STAMP) $@ flow/column/route.tcl $(COLUMN_COMMON) $< --setting threads=$(COLUMN_THREADS)
 
-$(COLUMN_BUILD)/finish.hash: $(COLUMN_BUILD)/route.hash COLUMN_FORCE
+$(COLUMN_BUILD)/eco.hash: $(COLUMN_BUILD)/route.hash COLUMN_FORCE
+	@$(COLUMN_STAMP) $@ flow/column/eco.tcl flow/column/func.sdc flow/column/shift.sdc flow/common/rc.tcl \
+	  flow/common/summary.tcl flow/check/gate_liberty.py $(COLUMN_COMMON) $< --setting threads=$(COLUMN_THREADS)
+
+$(COLUMN_BUILD)/finish.hash: $(COLUMN_BUILD)/eco.hash COLUMN_FORCE
 	@$(COLUMN_STAMP) $@ flow/column/finish.tcl flow/column/levels.tcl flow/column/func.sdc flow/common/summary.tcl \
 	  $(COLUMN_COMMON) $< --setting threads=$(COLUMN_THREADS)
 
@@ -164,6 +169,27 @@ $(COLUMN_BUILD)/6_route.odb: $(COLUMN_BUILD)/route.hash | $(COLUMN_BUILD)/6_1_gr
 	$(call column_run,6_route,COLUMN_ROUTE_STEP=detail openroad -no_init -exit flow/column/route.tcl)
 	@grep -h 'Number of violations' $(COLUMN_LOGS)/6_route.log | tail -n 1 | sed 's/^/column: drt /'
 
+# ECO on the routed database: slew, load and hold at SS, hold in each mode at each corner, setup at SS, then the new
+# route and fill, each corner and mode in a session of its own, and a check of each on the new wires. The route step
+# copies the routed database unchanged when nothing needs repair.
+COLUMN_ECO := openroad -no_init -exit flow/column/eco.tcl
+
+$(COLUMN_BUILD)/6_eco.odb: $(COLUMN_BUILD)/eco.hash | $(COLUMN_BUILD)/6_route.odb
+	$(call column_run,6_eco_func_SS,COLUMN_ECO_STEP=func_SS $(COLUMN_ECO))
+	$(call column_run,6_eco_shift_SS,COLUMN_ECO_STEP=shift_SS $(COLUMN_ECO))
+	$(call column_run,6_eco_func_FF,COLUMN_ECO_STEP=func_FF $(COLUMN_ECO))
+	$(call column_run,6_eco_shift_FF,COLUMN_ECO_STEP=shift_FF $(COLUMN_ECO))
+	$(call column_run,6_eco_route,COLUMN_ECO_STEP=route $(COLUMN_ECO))
+	@grep -h 'Number of violations' $(COLUMN_LOGS)/6_eco_route.log | tail -n 1 | sed 's/^/column: eco drt /'
+	$(call column_run,6_eco_check_func_SS,COLUMN_ECO_STEP=check COLUMN_ECO_MODE=func COLUMN_ECO_CORNER=SS $(COLUMN_ECO))
+	$(call column_run,6_eco_check_func_FF,COLUMN_ECO_STEP=check COLUMN_ECO_MODE=func COLUMN_ECO_CORNER=FF $(COLUMN_ECO))
+	$(call column_run,6_eco_check_shift_SS,COLUMN_ECO_STEP=check COLUMN_ECO_MODE=shift COLUMN_ECO_CORNER=SS $(COLUMN_ECO))
+	$(call column_run,6_eco_check_shift_FF,COLUMN_ECO_STEP=check COLUMN_ECO_MODE=shift COLUMN_ECO_CORNER=FF $(COLUMN_ECO))
+	$(call column_run,6_eco_check_func_TT,COLUMN_ECO_STEP=check COLUMN_ECO_MODE=func COLUMN_ECO_CORNER=TT $(COLUMN_ECO))
+	@cat $(foreach step,func_SS shift_SS func_FF shift_FF route check_func_SS check_func_FF check_shift_SS check_shift_FF \
+	  check_func_TT,$(COLUMN_REPORTS)/eco_$(step).txt) > $(COLUMN_REPORTS)/eco_summary.txt
+	@sed 's/^/column: eco /' $(COLUMN_REPORTS)/eco_summary.txt
+
 # Final database, netlist and parasitics, then the GDS streamed by KLayout from the DEF with the platform's layer
 # map and cell layouts and the routed tile's own GDS. The PLL is an abstract with no layout of its own, so it stays
 # an empty cell, as do the SRAMs inside the tile's GDS.
@@ -173,7 +199,7 @@ COLUMN_GDS_LEFS := $(COLUMN_PLATFORM_LEF)/asap7_tech_1x_201209.lef \
 COLUMN_GDS_CELLS := $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
   $(TILE_FINAL).gds
 
-$(COLUMN_BUILD)/final.odb: $(COLUMN_BUILD)/finish.hash | $(COLUMN_BUILD)/6_route.odb
+$(COLUMN_BUILD)/final.odb: $(COLUMN_BUILD)/finish.hash | $(COLUMN_BUILD)/6_eco.odb
 	$(call column_run,7_finish,COLUMN_FINISH_STEP=write openroad -no_init -exit flow/column/finish.tcl)
 	$(call column_run,7_finish_fast,COLUMN_FINISH_STEP=fast openroad -no_init -exit flow/column/finish.tcl)
 	@cat $(COLUMN_REPORTS)/final_summary_SS.txt $(COLUMN_REPORTS)/final_summary_FF.txt > $(COLUMN_REPORTS)/final_summary.txt

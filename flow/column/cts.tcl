@@ -192,7 +192,6 @@ set trunk_nets [list $trunk_net]
 set net $trunk_net
 set buffer [clock_buffer clkbuf_trunk_0 $trunk_master $net [expr {$mux_x + 2.0}] $trunk_y]
 set net [[$buffer findITerm Y] getNet]
-set head_net $net
 lappend trunk_nets $net
 for {set index 1} {$index < $segments} {incr index} {
   set distance [expr {$index * $trunk_length / $segments}]
@@ -230,6 +229,7 @@ proc h_node {name master input row_ys} {
 }
 set h_nets {}
 set row_nets {}
+set root_net $net
 h_node clkbuf_h_ $trunk_master $net $row_ys
 
 # Hang each row's two tiles on its node.
@@ -320,12 +320,12 @@ $port_buffer setLocation [expr {[$pin_box xMax] + [dbu 1.0]}] [$pin_box yMin]
 $port_buffer setPlacementStatus PLACED
 
 # Run each tap from where it starts towards the middle of its registers in steps of at most 60 um. A row's tap
-# starts at the row's node, and the foot and forward taps at the bottom row's. The head and gate taps start at the
-# trunk's first buffer and at the clock gate beside it, where the core clock arrives early, and reach the tiles'
-# depth through the delay that balancing adds below. Their delay is then mostly in cells, which track the tiles' own
-# tree from corner to corner, and the gate's source latency, which OpenSTA takes from the slow corner in a session
-# that holds both, stays short. The chain's last buffer drives the tap net, on which the tree builder grows the leaf
-# tree.
+# starts at the row's node, and the foot and forward taps at the bottom row's. The head tap starts at the H root, so
+# that its registers share the SLVT trunk with the tiles and track them from corner to corner: started at the trunk's
+# first buffer, its LVT chain put the port registers of the north band 56 ps early at FF against a tap balanced at SS.
+# The gate tap starts at the clock gate beside the mux, where the core clock arrives early, so that the gate's source
+# latency, which OpenSTA takes from the slow corner in a session that holds both, stays short. The chain's last buffer
+# drives the tap net, on which the tree builder grows the leaf tree.
 set tap_master BUFx12_ASAP7_75t_$primary_tag
 set tap_step 60.0
 set tap_nets {}
@@ -333,7 +333,7 @@ set tap_heads {}
 dict for {group members} $groups {
   switch $group {
     head {
-      set net $head_net
+      set net $root_net
     }
     gate {
       set net $gated_net

@@ -18,7 +18,7 @@ file mkdir $reports
 set_thread_count $::env(THREADS)
 
 if {$step eq "write"} {
-  read_db $build/6_route.odb
+  read_db $build/6_eco.odb
   set block [ord::get_db_block]
 
   # Write the database, the DEF for the GDS and the netlist before extraction, which drops the router's patches.

@@ -1,0 +1,388 @@
+# Column ECO on the routed database
+
+# Run each corner and mode in a session of its own, as the clock tree does, since with two corners loaded the gated
+# axil_clk takes the slow corner's latency at FF and hold repair chases misses that sign-off never sees. The func_SS
+# step repairs slew, load and hold at SS, the shift_SS, func_FF and shift_FF steps repair hold, and the route step
+# repairs setup at SS, routes and fills. Each check step then reports one mode at one corner on the new wires. A
+# repair step hands on a database whose touched nets have new global routes but no wires, so that the next step's
+# extraction leaves those nets to the placement estimate.
+source flow/common/platform.tcl
+set step $::env(COLUMN_ECO_STEP)
+switch $step {
+  func_SS - shift_SS - func_FF - shift_FF {
+    lassign [split $step _] mode corners
+  }
+  route {
+    set mode func
+    set corners SS
+  }
+  check {
+    set mode $::env(COLUMN_ECO_MODE)
+    set corners $::env(COLUMN_ECO_CORNER)
+  }
+  default {
+    error "eco: unknown step $step"
+  }
+}
+
+# Quiet the few RVT cells whose fast view has an arc more than the slow one.
+suppress_message STA 1111
+set build $::env(COLUMN_BUILD)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $::env(THREADS)
+
+# Copy the sequential Liberty of each flavour with the clock gate's arc made unconditional. OpenSTA passes no edge
+# through an ICG whose SE is held at 1, so in shift mode the axil_clk registers would otherwise go untimed and their
+# hold misses unseen.
+set gate_views $build/liberty/$corners
+file mkdir $gate_views
+foreach lib [liberty_files $corners] {
+  if {[string match *_SEQ_* $lib] && ![file exists $gate_views/[file tail $lib]]} {
+    exec python3 flow/check/gate_liberty.py $lib $gate_views/[file tail $lib]
+  }
+}
+
+# read abstracts
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $sram_lef
+
+# read timing views, the sequential cells from their copies
+source $platform_dir/liberty_suppressions.tcl
+define_corners $corners
+foreach lib [liberty_files $corners] {
+  if {[string match *_SEQ_* $lib]} {
+    set lib $gate_views/[file tail $lib]
+  }
+  read_liberty -corner $corners $lib
+}
+read_liberty -corner $corners $sram_liberty
+source flow/column/macros.tcl
+source flow/common/summary.tcl
+
+set inputs {func_SS 6_route.odb shift_SS 6_eco_func_SS.odb func_FF 6_eco_shift_SS.odb shift_FF 6_eco_func_FF.odb
+  route 6_eco_shift_FF.odb check 6_eco.odb}
+read_db $build/[dict get $inputs $step]
+set block [ord::get_db_block]
+set_dont_use $dont_use
+unset_dont_use [get_lib_cells */HB*xp67_*]
+set ::clock_tree_built 1
+read_sdc flow/column/$mode.sdc
+source flow/common/rc.tcl
+
+# Hold a 10 ps margin at both corners, since hold inside the column reads a few ps worse in flat timing than here and
+# the new detailed route moves slack by a few ps, and setup 10 ps at SS for the same reasons.
+set hold_margin 10
+set setup_margin 10
+
+# Extract the routed wires and read them over the placement estimate, so that a net whose wires an earlier step
+# removed keeps its estimate. Then read the constraints again for the extracted arrivals.
+proc load_parasitics {name} {
+  global build platform_dir corners mode
+  estimate_parasitics -placement
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build/eco_$name.spef
+  read_spef -corner $corners $build/eco_$name.spef
+  read_sdc flow/column/$mode.sdc
+}
+
+proc electrical_misses {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+
+proc logic_cells {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} continue
+    incr count
+  }
+  return $count
+}
+
+# Write a figure to the log and to this step's summary.
+proc figure {label value} {
+  global summary step
+  puts "eco: $step $label $value"
+  puts $summary "$step $label $value"
+}
+
+set summary [open $reports/eco_$step[expr {$step eq "check" ? "_${mode}_$corners" : ""}].txt w]
+
+# check step: report one mode at one corner on the final wires
+if {$step eq "check"} {
+  load_parasitics ${mode}_$corners
+  figure "${mode}_${corners}_setup_ps" [format %.1f [worst_slack -max]]
+  figure "${mode}_${corners}_tns_ps" [format %.1f [total_negative_slack -max]]
+  figure "${mode}_${corners}_hold_ps" [format %.1f [worst_slack -min]]
+  figure "${mode}_${corners}_slew_misses" [sta::max_slew_violation_count]
+  figure "${mode}_${corners}_capacitance_misses" [sta::max_capacitance_violation_count]
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  figure "${mode}_${corners}_clock_pin_slew_ps" "[format %.1f $worst] at $worst_pin"
+  figure cells [logic_cells]
+  report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout input_pin} -digits 1 \
+    > $reports/eco_paths_${mode}_$corners.txt
+  report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/eco_hold_${mode}_$corners.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_${mode}_$corners.txt
+  close $summary
+  exit
+}
+
+load_parasitics ${step}_input
+
+# Note each signal and clock net's pins and each cell's master and place, to find what repair touches.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+figure cells_before [logic_cells]
+
+# Start an incremental global route from the guides in the database, so that only the nets that repair touches get
+# new guides and every other net keeps its route.
+if {$step eq "func_SS"} {
+  remove_fillers
+  file delete $build/eco_touched.txt
+}
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+
+if {$step eq "func_SS"} {
+  figure setup_ps_before [format %.1f [worst_slack -max]]
+  figure slew_misses_before [sta::max_slew_violation_count]
+  figure capacitance_misses_before [sta::max_capacitance_violation_count]
+
+  # Give each load of a tie cell its own tie cell where the tie net breaks the slew limit. Repair leaves a tie net
+  # alone because it carries a constant, and one tie-high cell drove the synchronizers' unused sets along the spine.
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_report [sta::redirect_string_end]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ni {CORE_TIEHIGH CORE_TIELOW}} continue
+    set output [lindex [$inst getITerms] 0]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set over 0
+    foreach iterm [$net getITerms] {
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] "
+      if {[$iterm isInputSignal] && [string first $pin $slew_report] >= 0} {
+        incr over
+      }
+    }
+    if {$over == 0} continue
+    set library [get_name [get_property [lindex [get_lib_cells [$master getName]] 0] library]]
+    puts "eco: [$inst getName] ([$master getName]) breaks the slew limit at $over of its loads on [$net getName]"
+    repair_tie_fanout -separation 1.0 $library/[$master getName]/[[$output getMTerm] getName]
+  }
+
+  # Split a leaf clock net whose far sinks miss the clock slew limit, which applies at TT and is checked here at SS,
+  # where slews are higher. A sibling buffer on the same parent net takes the sinks more than 40 um from the leaf
+  # buffer, so that they keep about the same arrival.
+  set clock_slew_limit 60.0
+  set split_distance 40.0
+  set dbu [$block getDbUnitsPerMicron]
+  set slow_nets {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $clock_slew_limit} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict set slow_nets [[$iterm getNet] getName] 1
+    }
+  }
+  set splits 0
+  foreach name [dict keys $slow_nets] {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    set leaf [$driver getInst]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $split_distance} {
+        lappend far $iterm
+      }
+    }
+    if {[llength $far] == 0} {
+      puts "eco: $name misses the clock slew limit with every sink near its driver"
+      continue
+    }
+    set sibling [odb::dbInst_create $block [$leaf getMaster] clkbuf_split_$splits]
+    set output [odb::dbNet_create $block ${name}_split]
+    $output setSigType CLOCK
+    [$sibling findITerm A] connect [[$leaf findITerm A] getNet]
+    [$sibling findITerm Y] connect $output
+    set x 0
+    set y 0
+    foreach iterm $far {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $sibling setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+    $sibling setPlacementStatus PLACED
+    incr splits
+    puts "eco: [llength $far] sinks of $name moved to [$sibling getName] beside [$leaf getName]"
+  }
+  if {$splits} {
+    estimate_parasitics -placement
+    read_spef -corner $corners $build/eco_${step}_input.spef
+    read_sdc flow/column/$mode.sdc
+  }
+
+  # Repair slew and load with the test controls let go, as the route step does, since repair skips the nets that
+  # case analysis holds constant.
+  if {[electrical_misses]} {
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    repair_design
+    read_sdc flow/column/$mode.sdc
+  }
+  figure slew_misses_repaired [sta::max_slew_violation_count]
+  figure capacitance_misses_repaired [sta::max_capacitance_violation_count]
+}
+
+if {$step ne "route"} {
+  set hold_before [worst_slack -min]
+  figure ${step}_hold_ps_before [format %.1f $hold_before]
+  if {$hold_before < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+  figure ${step}_hold_ps_repaired [format %.1f [worst_slack -min]]
+}
+
+# Repair setup with 30 ps more in hand than elsewhere. Repair sees the nets that it touches on the placement estimate,
+# which read 33 ps optimistic on the row reset path through u_tile2 into the ingress spine once it was routed.
+if {$step eq "route"} {
+  set setup_before [worst_slack -max]
+  figure setup_ps_before [format %.1f $setup_before]
+  if {$setup_before < $setup_margin} {
+    repair_timing -setup -setup_margin [expr {$setup_margin + 30}]
+  }
+  figure setup_ps_repaired [format %.1f [worst_slack -max]]
+}
+
+# Legalize only new and resized cells, with every other cell locked where it is, so that few wires change.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Collect the nets whose pins changed or whose cells were added, resized or moved.
+set touched {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  set name [$net getName]
+  set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set cell [$inst getName]
+    if {![dict exists $cells_before $cell]
+        || [dict get $cells_before $cell] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      set changed 1
+    }
+  }
+  if {$changed} {
+    lappend touched $name
+  }
+}
+figure cells_after [logic_cells]
+figure touched_nets [llength $touched]
+set file [open $build/eco_touched.txt a]
+foreach name $touched {
+  puts $file $name
+}
+close $file
+
+# Remove the touched nets' wires and route them again globally.
+foreach name $touched {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+if {$step ne "route"} {
+  close $summary
+  write_db $build/6_eco_$step.odb
+  puts "eco: wrote $build/6_eco_$step.odb"
+  exit
+}
+
+# Keep the routed database as it is when no step changed anything.
+set file [open $build/eco_touched.txt]
+set all_touched [lsort -unique [split [string trim [read $file]] "\n"]]
+close $file
+if {[llength $all_touched] == 0} {
+  close $summary
+  file copy -force $build/6_route.odb $build/6_eco.odb
+  puts "eco: nothing to repair, copied 6_route.odb to 6_eco.odb"
+  exit
+}
+figure nets_rerouted_for_repair [llength $all_touched]
+
+# Route every signal and clock net again along its guides. A detailed route in a new session does not keep the wires
+# already there, so every wire is removed first. A fresh global route instead of the kept guides moved the hold slack
+# of a long scan input wire by 23 ps at SS.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+detailed_route -output_drc $reports/eco_drt_violations.rpt -verbose 1
+
+# fill every row again in every flavour
+set fillers {}
+foreach vt $vt_list {
+  lappend fillers FILLERxp5_ASAP7_75t_$vt_tag($vt) FILLER_ASAP7_75t_$vt_tag($vt)
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+close $summary
+write_db $build/6_eco.odb
+puts "eco: wrote $build/6_eco.odb"
