@@ -645,7 +645,11 @@ Clock distribution
 The clock trunk runs from the PLL's east pins to the spine, down the spine to the middle of
 the tile array, and then splits as an H so that all tile clock pins sit at the same depth.
 Top-level registers hang on taps at the depth that matches a tile's internal insertion delay.
-The trunk runs on M5 or M7.
+The trunk runs on M5 or M7. The PLL's mux and the trunk and H buffers are SLVT, which brings
+the tile clock pins about 66 ps earlier at SS than LVT buffers do (run record column-r13). Each
+tap is built of LVT buffers and starts where the tiles' own path leaves the SLVT part: at its
+row's H node, or for the north band's registers at the H root. A tap that starts higher on the
+trunk drifts early against the tiles from SS to FF, because LVT speeds up more than SLVT.
 
 .. list-table::
    :header-rows: 1
@@ -672,6 +676,9 @@ The trunk runs on M5 or M7.
    * - Insertion delay
      -
      - 430 to 480 ps
+
+In column-r14 the tile clock pins sit at 314.9 to 324.9 ps at SS on the extracted wires, and
+the clock pins of both levels at 514.0 to 580.1 ps in flat timing.
 
 The delay per length, about 0.45 ps per um, is that of a buffered route with the platform's
 clock wire RC (51 ohm and 0.145 fF per um) at the slow corner. The insertion delay leaves at

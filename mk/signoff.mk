@@ -28,11 +28,13 @@ check-floorplan-final:
 	openroad -python -no_init flow/check_floorplan.py --level tile --odb build/tile/final.odb
 	openroad -python -no_init flow/check_floorplan.py --level column --odb build/column/final.odb
 
-# One step: its log in $(SIGNOFF_LOGS), and a line "step verdict last-verdict-line" in $(SIGNOFF_LOGS)/step.line.
+# One step: its log in $(SIGNOFF_LOGS), and a line "step verdict last-verdict-line" in $(SIGNOFF_LOGS)/step.line. The
+# sign-off command's run is a pass only with SIGNOFF PASS: an OPEN run ends with status 0 but is not signed off.
 define signoff_step
 $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
 if [ $$? -eq 0 ]; then verdict=pass; else verdict=FAIL; fi; \
 last=$$(grep -a -E $(SIGNOFF_VERDICT) $(SIGNOFF_LOGS)/$(1).log | tail -n 1); \
+case "$$last" in "SIGNOFF PASS"*|"") ;; SIGNOFF*) verdict=$$(echo "$$last" | cut -d' ' -f2);; esac; \
 echo "$(1) $$verdict $$last" > $(SIGNOFF_LOGS)/$(1).line
 endef
 

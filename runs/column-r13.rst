@@ -64,8 +64,10 @@ and electrical on this database (``--only``, so no sign-off) read::
    FAIL  clocks       fail port_skew/func/FF/core_clk: 0.055663 ns (at most 0.05), irq_levels[6]_reg/CLK at 0.2932,
                         mean 0.3488; 32 of 567 port registers over
                       fail slew/func/TT: 119.83 ps (at most 60), scan_lockup_14_15/CLK; 18 of 2723 pins over
-   ir                 drop/VDD 0.54%
+   ir                 drop/VDD 0.54%, drop/VSS 0.50%
 
-The hold miss in ``func`` at FF is gone. The port skew miss is new: the head tap, which holds the north band's port
+That run counted 11.6 mW of power (figures: power_mw=11.614), the column's own cells without the tiles, so its drop
+figures leave the tiles out and are not the grid's; the full run of column-r14 reads 1.00% and 1.10% with them, as the
+estimate above. The hold miss in ``func`` at FF is gone. The port skew miss is new: the head tap, which holds the north band's port
 registers, started at the trunk's first buffer and reached the tiles' depth through LVT buffers, and once the trunk
 was SLVT the two no longer tracked from SS to FF. Column-r14 starts the head tap at the H root.

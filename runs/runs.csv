@@ -29,3 +29,8 @@ column-r11,uncommitted,column,routed and extracted (456 slew violations),-54.1,-
 column-r12,uncommitted,column,clock tree,23.4,0.0,15.0,,,2086.5,14470,7.8,3.6
 column-r12,uncommitted,column,global route,20.7,0.0,15.0,0,,2096.5,14548,7.9,3.6
 column-r12,uncommitted,column,routed and extracted (12 slew violations),-25.6,-89.0,-3.4,0,0,2096.5,14548,7.9,3.7
+column-r13,93762ee,column,global route,21.1,0.0,15.0,0,,2093.4,14524,,3.7
+column-r13,93762ee,column,routed and extracted (no ECO),-9.6,-16.9,7.1,0,0,2093.4,14524,,3.7
+column-r14,0e77a3a,column,clock tree,32.5,0.0,9.4,,,2080.5,14430,,3.7
+column-r14,0e77a3a,column,global route,17.2,0.0,11.1,0,,2091.0,14506,,3.7
+column-r14,0e77a3a,column,ECO stage routed and extracted,14.1,0.0,9.2,0,0,2095.9,14560,,3.8
