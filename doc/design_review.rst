@@ -100,8 +100,9 @@ and both Murphi models pass (``make model``).
        3.2 W/mm\ :sup:`2` and reach about 1.64% against the column's 1.5% share.
      - medium
      - The bump pitch is sized from the tile density, at most 36 um for each rail.
-     - IR check of the column and ``make check-ir``: both fail (11% in ``runs/column-r12``), so
-       the fix is not yet shown to hold; see the pending list
+     - IR check of the column and ``make check-ir``: both pass on ``runs/column-r14`` (1.00% on
+       VDD and 1.10% on VSS, 1.76% summed over both levels) once the M8, M9 and M7 grid was
+       redrawn; the bump pitch alone left 11% in ``runs/column-r12``
    * - S1
      - No copy of the core clock left the column, so the stream and AXI4-Lite budgets had no
        edge outside the column to count from.
