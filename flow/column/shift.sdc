@@ -74,5 +74,14 @@ set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks ref_clk]
 # The synchronizers and reset stages stay out of the chains, and while scan_en is high every flop that they feed takes
 # its scan input, so nothing that they capture while shifting reaches a chain. make scan-shift-column checks both
 # facts on the netlist, and fails on any flop outside the chains that this list does not name.
-set outside_chains [get_cells {*first_stage_reg *reset_n_reg *rst_out_n_reg}]
+set outside_chains {}
+foreach cell [get_cells {*first_stage_reg *reset_n_reg *rst_out_n_reg}] {
+  if {![string match *lock_sync* [get_full_name $cell]]} {
+    lappend outside_chains $cell
+  }
+}
 set_false_path -to $outside_chains
+
+# Lock synchronizers
+# The first stages of the two lock synchronizers take only the PLL's lock, which no chain drives, so they keep the
+# bound of the PLL lock group above, as in functional mode, rather than joining the false path.
