@@ -66,17 +66,24 @@ add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 0.544 -pitch 2.72 -of
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch 0.078
 
-# The PLL's halo is its ring, so that no core strap enters the ring. Its own M9 straps carry VDDA from its bump and
-# VSS down to its M8 pins, with the VSS straps in line with the middle strap of a core VSS band so that they can be
-# joined across the ring.
+# The PLL's halo is its ring, so that no core strap enters the ring. Its own M9 straps carry VSS and VDDA down to its
+# M8 pins: a band of three VDDA straps at 3 um steps over the PLL's middle, under the VDDA bump, between two VSS straps
+# in line with the outer straps of a core VSS band, so that they can be joined across the ring. The PLL's pins run its
+# whole width on M8, so VDDA straps far from its middle feed it through the pins' own length.
 set ring 10.0
 set pll_x [expr {[[$pll getBBox] xMin] / double($dbu)}]
+set pll_x1 [expr {[[$pll getBBox] xMax] / double($dbu)}]
 set pll_y0 [expr {[[$pll getBBox] yMin] / double($dbu)}]
 set first_vss [expr {$band_offset + ($band_straps / 2) * $band_step + $strap_pitch / 2}]
-set vss_x [expr {$first_vss + ceil(($pll_x + $strap_width - $first_vss) / $strap_pitch) * $strap_pitch}]
+set vss_x [expr {$first_vss + round((($pll_x + $pll_x1) / 2 - $first_vss) / $strap_pitch) * $strap_pitch}]
+set pll_left [expr {$vss_x - $band_step}]
+set pll_right [expr {$vss_x + $band_step}]
+if {$pll_left - $strap_width / 2 < $pll_x || $pll_right + $strap_width / 2 > $pll_x1} {
+  error "pdn: the PLL's straps from x $pll_left to $pll_right leave the PLL"
+}
 define_pdn_grid -name pll -voltage_domains CORE -macro -instances [$pll getName] -halo [lrepeat 4 $ring]
-add_pdn_stripe -grid pll -layer M9 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
-  -pitch $strap_pitch -offset [expr {$vss_x - $pll_x}] -nets {VSS VDDA}
+add_pdn_stripe -grid pll -layer M9 -width $strap_width -spacing [expr {$band_step / 2 - $strap_width}] \
+  -pitch [expr {2 * $strap_pitch}] -offset [expr {$pll_left - $pll_x}] -nets {VSS VDDA VDDA VDDA VSS}
 add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
@@ -132,13 +139,15 @@ foreach net_name {VDD VSS VDDA} {
 }
 
 # List the bumps, one every 36 um or less along each band of M9 straps, as feed points for the drop analysis: the
-# middle of the bump and 6 um either side of it, on each strap of its band.
+# middle of the bump and 6 um either side of it, on each strap of its band. The PLL's VSS straps get no bump, since
+# the VDDA bump stands over the PLL and they are joined to the core grid across the ring.
 set bumps [open $reports/bumps.txt w]
 foreach net_name {VDD VSS VDDA} {
   set straps {}
   foreach wire [[$block findNet $net_name] getSWires] {
     foreach box [$wire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      if {$net_name eq "VSS" && [$box yMin] >= round(($pll_y0 - $ring) * $dbu)} continue
       lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu)}] \
         [expr {[$box yMax] / double($dbu)}]]
     }
