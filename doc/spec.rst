@@ -690,6 +690,26 @@ tile (measured from its clock pin), 20 ps between the eight tile clock pins, and
 the taps of the top-level registers and for variation on the trunk. The registers at the
 column's ports are tapped close to the mean arrival, because the port budgets count from it.
 
+The taps are balanced at SS with delay buffers at their heads. The head and gate taps stand
+near the PLL, so most of their delay is a chain of delay buffers where the tiles' clock crosses
+the trunk and the H. Those chains are SLVT, like the trunk, because an LVT chain speeds up more
+from SS to FF: in column-r14 it put the AXI4-Lite registers 66 ps ahead of the tiles'
+registers at FF. The chain is still cell delay where the tiles' path is largely wire, so the
+gate tap remains early at FF.
+
+Forwarded clock
+^^^^^^^^^^^^^^^
+
+The port budgets count from the rising edge of ``core_clk_out``, which must therefore arrive
+with the mean clock arrival at the port registers: the registers that the stream ports reach on
+``core_clk``, and the registers that the AXI4-Lite ports reach on ``axil_clk``. The forward tap
+aims midway between the stream registers' tap and the gate tap. The tolerance is 10 ps at SS
+and at FF. An offset of the forwarded clock shifts every port check by the same amount, and
+the budgets carry no allowance for it beyond the clock uncertainty: 10 ps for hold, and 30 ps
+for setup of which 15 ps is the PLL's period jitter. The smaller of the two allowances is the
+tolerance. ``make check-clock`` measures the offset in flat timing, each arrival midway
+between early and late as the budgets take it.
+
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -753,6 +773,15 @@ column-r13):
      - 1.12%
    * - and M7 every 2.72 um over the tiles only (the grid above)
      - 1.00%
+
+The PLL has its own M9 grid over it: a band of three VDDA straps 3 um apart over its middle,
+under the VDDA bump, between two VSS straps in line with the outer straps of a core VSS band
+and joined to them across the ring. The VSS straps over the PLL get no bump of their own. The
+PLL's VDDA pins run its whole 60 um width on M8, and the drop analysis draws its 4 mW at the
+middle of the middle pin, so the distance along that pin from the nearest VDDA strap sets the
+drop. With one VDDA strap 15 um east of the middle (column-r14) VDDA dropped 9.43 mV. With the
+band over the middle the path is the via stack from the bump's straps to the pin, and the drop on
+the power grid database with the sign-off's resistances and feed points is 0.48 mV (0.07%).
 
 Power
 -----

@@ -323,9 +323,9 @@ $port_buffer setPlacementStatus PLACED
 # starts at the row's node, and the foot and forward taps at the bottom row's. The head tap starts at the H root, so
 # that its registers share the SLVT trunk with the tiles and track them from corner to corner: started at the trunk's
 # first buffer, its LVT chain put the port registers of the north band 56 ps early at FF against a tap balanced at SS.
-# The gate tap starts at the clock gate beside the mux, where the core clock arrives early, so that the gate's source
-# latency, which OpenSTA takes from the slow corner in a session that holds both, stays short. The chain's last buffer
-# drives the tap net, on which the tree builder grows the leaf tree.
+# The gate tap starts at the clock gate beside the mux, since the AXI4-Lite registers stand near it: started at the
+# H root, it ran 150 ps late at SS. The chain's last buffer drives the tap net, on which the tree builder grows the
+# leaf tree.
 set tap_master BUFx12_ASAP7_75t_$primary_tag
 set tap_step 60.0
 set tap_nets {}
@@ -391,7 +391,10 @@ clock_tree_synthesis -root_buf $tap_master -buf_list [list $tap_master] -clk_net
 # Balance the taps against the tiles' registers at SS, in steps of one tap buffer.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set delays [balance_taps SS $tap_master 22.0 {} {estimate_parasitics -placement}]
+# The delay chains of the head and gate taps stand in for the SLVT trunk and H that the tiles' clock crosses, so they
+# are SLVT too. The gate tap's LVT chain put the AXI4-Lite registers 66 ps ahead of the tiles' registers at FF.
+set chain_masters [dict create head BUFx12_ASAP7_75t_$vt_tag(SLVT) gate BUFx12_ASAP7_75t_$vt_tag(SLVT)]
+set delays [balance_taps SS $tap_master 22.0 {} {estimate_parasitics -placement} $chain_masters]
 puts "cts: $delays tap delay buffers"
 
 # legalize the trunk, the H, the taps and the leaf trees

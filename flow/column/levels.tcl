@@ -154,12 +154,27 @@ proc tap_groups {} {
   return $groups
 }
 
+# The arrival that a tap aims at: the tiles' registers' mean, except for the forwarded clock, whose rising edge the
+# port budgets take as the mean arrival at the port registers. It aims midway between the stream ports' registers in
+# the foot tap and the AXI4-Lite registers behind the clock gate.
+proc port_target {arrivals_by_group group target} {
+  if {$group ne "forward"} {
+    return $target
+  }
+  set means {}
+  foreach port_group {foot gate} {
+    set arrivals [dict get $arrivals_by_group $port_group]
+    lappend means [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  return [expr {[tcl::mathop::+ {*}$means] / [llength $means]}]
+}
+
 # Bring each tap's mean arrival at a corner to the tiles' registers' mean. Each round adds buffers of the given
 # master at the head of a tap that arrives earlier by more than half a buffer's delay, as many as the gap holds, and
 # takes added buffers out of a tap that arrives as much later, between the scripts before and after, which must
-# bracket the changes for the global router and update the parasitics. Returns the number of buffers added, less
-# those taken out.
-proc balance_taps {corner master step before after} {
+# bracket the changes for the global router and update the parasitics. A tap named in chain_masters takes its own
+# master for the added buffers. Returns the number of buffers added, less those taken out.
+proc balance_taps {corner master step before after {chain_masters {}}} {
   set groups [tap_groups]
   set members {}
   dict for {group fields} $groups {
@@ -176,7 +191,7 @@ proc balance_taps {corner master step before after} {
     dict for {group arrivals} $arrivals_by_group {
       set head [dict get $groups $group head]
       set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-      set count [expr {round(($target - $mean) / $step)}]
+      set count [expr {round(([port_target $arrivals_by_group $group $target] - $mean) / $step)}]
       for {set index 0} {$index > $count && [string match *_delay* [$head getName]]} {incr index -1} {
         set input [[$head findITerm A] getNet]
         set output [[$head findITerm Y] getNet]
@@ -198,7 +213,8 @@ proc balance_taps {corner master step before after} {
         set serial 0
         while {[$block findInst clkbuf_tap_${group}_delay[incr serial]] ne "NULL"} {}
         set name clkbuf_tap_${group}_delay$serial
-        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        set chain_master [expr {[dict exists $chain_masters $group] ? [dict get $chain_masters $group] : $master}]
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $chain_master] $name]
         set output [odb::dbNet_create $block ${name}_net]
         $output setSigType CLOCK
         [$delay findITerm A] connect $input
@@ -217,10 +233,12 @@ proc balance_taps {corner master step before after} {
     if {!$moved} break
   }
 
-  foreach {group arrivals} [tap_arrivals $members $corner] {
+  set arrivals_by_group [tap_arrivals $members $corner]
+  foreach {group arrivals} $arrivals_by_group {
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    puts "balance: tap $group at [format %.1f $mean] ps, [format %+.1f [expr {$mean - $target}]] ps from the tiles'\
-      [format %.1f $target] ps at $corner"
+    set aim [port_target $arrivals_by_group $group $target]
+    puts "balance: tap $group at [format %.1f $mean] ps, [format %+.1f [expr {$mean - $aim}]] ps from its target\
+      [format %.1f $aim] ps at $corner (tiles' registers [format %.1f $target] ps)"
   }
   return $change
 }

@@ -74,7 +74,7 @@ if {$step eq "balance"} {
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing
-  }]
+  } [dict create head BUFx12_ASAP7_75t_$vt_tag(SLVT) gate BUFx12_ASAP7_75t_$vt_tag(SLVT)]]
   puts "route: [format %+d $change] tap delay buffers"
   check_placement -verbose
   write_db $build/6_1_balanced.odb
