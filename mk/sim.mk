@@ -17,7 +17,7 @@ SIM_FLAGS := --binary -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" --ti
 
 CASES := tests/cases/products.hex tests/cases/fill.hex tests/cases/result.hex
 
-.PHONY: bench cases
+.PHONY: bench bench-random cases
 
 # regenerate the cases from the reference model
 cases:
@@ -56,4 +56,39 @@ bench: $(SIM_DIR)/obj/bench $(CASES)
 	  fi; \
 	done; \
 	printf 'bench: %s s in all, %d failed, logs in %s\n' $$total $$failed $(SIM_DIR); \
+	test $$failed -eq 0
+
+# run every run of design.json from random initial state, once for each seed
+BENCH_RANDOM_DIR ?= build/sim-random
+BENCH_RANDOM_SEEDS ?= 1 2 3
+BENCH_RANDOM_PARALLEL ?= 4
+
+bench-random: $(CASES)
+	@$(MAKE) --no-print-directory SIM_DIR=$(BENCH_RANDOM_DIR) $(BENCH_RANDOM_DIR)/obj/bench
+
+	@echo "bench-random: seeds $(BENCH_RANDOM_SEEDS), $(BENCH_RANDOM_PARALLEL) runs at a time"
+	@for seed in $(BENCH_RANDOM_SEEDS); do \
+	  mkdir -p $(BENCH_RANDOM_DIR)/seed$$seed; rm -f $(BENCH_RANDOM_DIR)/seed$$seed/*.log; \
+	  for run in $(SIM_RUNS); do echo "$$seed $$run"; done; \
+	done | xargs -P $(BENCH_RANDOM_PARALLEL) -n 2 sh -c '\
+	  name=$$(echo $$2 | tr -d "+" | tr ":" ","); \
+	  timeout 300 $(BENCH_RANDOM_DIR)/obj/bench +verilator+rand+reset+2 +verilator+seed+$$1 $$(echo $$2 | tr ":" " ") \
+	    +period_ns=$(SIM_PERIOD_NS) > $(BENCH_RANDOM_DIR)/seed$$1/$$name.log 2>&1; \
+	  echo "bench-random: seed $$1 $$name finished (exit $$?)"' _
+
+	@failed=0; \
+	for seed in $(BENCH_RANDOM_SEEDS); do \
+	  for run in $(SIM_RUNS); do \
+	    name=$$(echo $$run | tr -d '+' | tr ':' ','); \
+	    log=$(BENCH_RANDOM_DIR)/seed$$seed/$$name.log; \
+	    last=$$(grep -v '^- \|^FIGURE\|^SIGNOFF\|^$$' $$log | tail -n 1); \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|Assertion failed\|%Error' $$log; then \
+	      printf 'bench-random: seed %-3s %-28s PASS\n' $$seed $$name; \
+	    else \
+	      printf 'bench-random: seed %-3s %-28s FAIL %s\n' $$seed $$name "$$(grep -m 1 'BENCH FAIL\|%Error' $$log || echo "$$last")"; \
+	      failed=$$((failed + 1)); \
+	    fi; \
+	  done; \
+	done; \
+	printf 'bench-random: %d failed, logs in %s/seedN\n' $$failed $(BENCH_RANDOM_DIR); \
 	test $$failed -eq 0

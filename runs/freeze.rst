@@ -25,3 +25,7 @@ lock,design,bench,coverage,mutants`` on 888760b). CI runs the coverage check fro
 
 The outline that 54% starting utilization gives is derived in the specification, section Floorplan: a tile core
 of 127.386 x 127.440 um (outline 131.706 x 131.760 um) and a die of 275.40 x 627.04 um.
+
+After the freeze, the six assertion blocks of the tile were changed to start checking at the first sampled reset,
+because a simulation from random initial state fired one of them before the column's asynchronous clear had acted
+(bench-random-r1). Synthesis reads the RTL without assertions, and no synthesized logic changed.

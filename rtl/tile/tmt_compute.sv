@@ -184,11 +184,15 @@ module tmt_compute #(
   );
 
   // check one bank access a cycle, and a start only when idle or in the cycle of done
-  always @(posedge clk) begin
-    if (rst_n) begin
+  // Checking starts at the first sampled reset, because a simulation from random state can show rst_n
+  // high before the column's asynchronous clear of it has acted.
+  always @(posedge clk) begin : access_check
+    static bit reset_seen = 1'b0;
+    if (rst_n && reset_seen) begin
       assert (!(write_enable && read_enable));
       assert (!(start && busy && !done));
     end
+    reset_seen |= !rst_n;
   end
 
 endmodule

@@ -168,10 +168,14 @@ module tmt_drain (
   assign drain_end = pop & head_last;
 
   // check that no word is queued over one still held
-  always @(posedge clk) begin
-    if (rst_n) begin
+  // Checking starts at the first sampled reset, because a simulation from random state can show rst_n
+  // high before the column's asynchronous clear of it has acted.
+  always @(posedge clk) begin : ring_check
+    static bit reset_seen = 1'b0;
+    if (rst_n && reset_seen) begin
       assert (!(ring_push && ring_valid[write_pointer]));
     end
+    reset_seen |= !rst_n;
   end
 
 endmodule

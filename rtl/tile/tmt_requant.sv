@@ -71,10 +71,14 @@ module tmt_requant (
   end
 
   // check that no result register is written while it still holds a result
-  always @(posedge clk) begin
-    if (rst_n) begin
+  // Checking starts at the first sampled reset, because a simulation from random state can show rst_n
+  // high before the column's asynchronous clear of it has acted.
+  always @(posedge clk) begin : load_check
+    static bit reset_seen = 1'b0;
+    if (rst_n && reset_seen) begin
       assert (!(load && (full & ~take) != 4'b0000));
     end
+    reset_seen |= !rst_n;
   end
 
   // carry the valid bit down the six stages

@@ -245,18 +245,24 @@ module tmt_tile #(
 
   // Check that the stream side touches only its own set: a fill write lands while that set is
   // still filling or full and holds no results, and a drain read while it drains.
-  always @(posedge clk) begin
-    if (rst_n) begin
+  // Checking starts at the first sampled reset, because a simulation from random state can show rst_n
+  // high before the column's asynchronous clear of it has acted.
+  always @(posedge clk) begin : stream_check
+    static bit reset_seen = 1'b0;
+    if (rst_n && reset_seen) begin
       assert (!stream_write || ((stream_state == 2'd1 || stream_state == 2'd2) && !results_valid[stream_set]));
       assert (!(|stream_enable && !stream_write) || stream_state == 2'd3);
     end
+    reset_seen |= !rst_n;
   end
 
   // check that compute touches the banks only while its product runs
-  always @(posedge clk) begin
-    if (rst_n) begin
+  always @(posedge clk) begin : compute_check
+    static bit reset_seen = 1'b0;
+    if (rst_n && reset_seen) begin
       assert (!(compute_read || compute_write) || (compute_busy && compute_state == 2'd1));
     end
+    reset_seen |= !rst_n;
   end
 
 endmodule

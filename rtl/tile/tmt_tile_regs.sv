@@ -261,12 +261,16 @@ module tmt_tile_regs (
   end
 
   // check that every acknowledge answers the request two cycles before it
+  // Checking starts at the first sampled reset, because a simulation from random state can show rst_n
+  // high before the column's asynchronous clear of it has acted.
   always @(posedge clk) begin : ack_check
     logic [1:0] request_history;
-    if (rst_n) begin
+    static bit reset_seen = 1'b0;
+    if (rst_n && reset_seen) begin
       assert (!cfg_ack || request_history[1]);
     end
     request_history = {request_history[0], cfg_req};
+    reset_seen |= !rst_n;
   end
 
 endmodule

@@ -94,8 +94,6 @@ Known weaknesses, each found by a run or by reading the design:
   the shapes there have not been looked at.
 - Clock skew across both levels at FF is 108.1 ps (judged at SS only): the LVT taps and the tiles' LVT trees speed up
   more than the SLVT trunk from SS to FF, and the clock gate's tap starts above the trunk.
-- With Verilator's random initial state (seed 1, run `dense`), a tile assertion fires at the first core clock edge,
-  before any edge has applied the asynchronous clear of the reset copies.
 - A relock waits for the current ingress packet to end, so software must arm every tile it sends fills to before it
   writes PLL_CFG. `ref_rst_n` clears the in-packet flags, so the stream partners must restart their packets with it.
 - The level scripts repeat their opening lines and the filler list, and the two placement scripts repeat their
@@ -115,6 +113,7 @@ cache folder.
 | `make tile-finish`, `make column-finish` | each level to its final database, netlist, SPEF and GDS, one saved database a stage; the ECO stages are `make tile-eco` and `make column-eco`; after a change to the column's power grid, `make column-pdn COLUMN_WRITE_BUMPS=1` writes the sign-off's bump feed points (signoff/column.bumps.toml) anew |
 | `make tile-views` | the tile's abstract LEF and Liberty at SS, TT and FF, and its clock insertion |
 | `make bench` | the ten testbench runs, locally with Verilator |
+| `make bench-random` | the ten runs from Verilator's random initial state, once for each seed in `BENCH_RANDOM_SEEDS` (default 1 2 3), logs in build/sim-random ([runs/bench-random-r1.rst](runs/bench-random-r1.rst)) |
 | `make model` | the Murphi models of set ownership and of the bank pipeline |
 | `make check-flat`, `check-clock`, `check-ir`, `check-slvt`, `check-faults` | flat timing of both levels, insertion and skew across levels, the IR sum, the SLVT share, and each of them on a bad input |
 | `make scan-shift-final`, `make scan-shift-column`, `make scan-faults` | scan shift through every chain of the routed tile and column, and the check on planted faults |
