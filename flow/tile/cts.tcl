@@ -229,10 +229,12 @@ foreach port [$block getBTerms] {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $buffered
   } else {
-    $port disconnect
-    $port connect $buffered
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffered
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $buffered
+    [$buffer findITerm Y] connect $net
   }
   set pin_box [[lindex [$port getBPins] 0] getBBox]
   $buffer setLocation [expr {[$pin_box xMin] - 2 * $dbu}] [$pin_box yMin]

@@ -19,9 +19,9 @@ set ::clock_tree_built 1
 read_sdc flow/tile/func.sdc
 source flow/common/rc.tcl
 
-# Rename each net that carries a port's name but no longer reaches that port, as the clock tree step leaves one when
-# it buffers an output whose net bore the port's name. The netlist would otherwise join the two nets by name, giving
-# the port two drivers and a loop through its buffer.
+# Rename each net that carries a port's name but no longer reaches that port. The netlist would otherwise join the two
+# nets by name, giving the port two drivers and a loop through its buffer. The clock tree step keeps each buffered port
+# on its own net, so none is expected.
 set renamed 0
 foreach port [$block getBTerms] {
   set net [$block findNet [$port getName]]
