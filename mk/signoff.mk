@@ -38,20 +38,23 @@ case "$$last" in "SIGNOFF PASS"*|"") ;; SIGNOFF*) verdict=$$(echo "$$last" | cut
 echo "$(1) $$verdict $$last" > $(SIGNOFF_LOGS)/$(1).line
 endef
 
-# The tile is built first. Its sign-off run then goes side by side with the column's build, which needs only the
-# tile's views; the column's run starts when both have ended, since its check of levels reads the tile's run. Every
-# step runs even when one fails, so that each miss is known, and the target fails at the end if any step failed.
+# The tile is built first. Its sign-off run then goes side by side with the column's build and hand-off views, which
+# need only the tile's views; the column's run starts when both have ended, since its check of levels reads the
+# tile's run and its rebuilt check reads the PLL views that the hand-off step writes anew. Every step runs even when
+# one fails, so that each miss is known, and the target fails at the end if any step failed.
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@echo "make signoff at commit $$(git rev-parse --short HEAD), started $$(date -u '+%Y-%m-%d %H:%M UTC')" > $(SIGNOFF_RESULT).part
 	@$(call signoff_step,tile-build)
 	@( $(call signoff_step,signoff-tile) ) & \
 	$(call signoff_step,column-build); \
+	$(call signoff_step,handoff); \
+	$(call signoff_step,handoff-check); \
 	wait
 	@$(call signoff_step,signoff-column)
 	@for step in $(SIGNOFF_OWN_CHECKS); do $(call signoff_step,$$step); done
 	@failed=0; \
-	for step in tile-build signoff-tile column-build signoff-column $(SIGNOFF_OWN_CHECKS); do \
+	for step in tile-build signoff-tile column-build handoff handoff-check signoff-column $(SIGNOFF_OWN_CHECKS); do \
 	  line=$$(cat $(SIGNOFF_LOGS)/$$step.line 2>/dev/null || echo "$$step FAIL no result"); \
 	  echo "$$line" >> $(SIGNOFF_RESULT).part; \
 	  case "$$line" in "$$step pass"*) ;; *) failed=1;; esac; \

@@ -23,6 +23,15 @@ lef = "build/tile/views/tmt_tile.lef"
 gds = "build/tile/final.gds"
 lib = { slow = "build/tile/views/tmt_tile_ss.lib", typical = "build/tile/views/tmt_tile_tt.lib", fast = "build/tile/views/tmt_tile_ff.lib" }
 
+# The PLL views against a fresh run of their generator (make pll-views writes build/pll)
+[[rebuilt]]
+committed = "views/tmt_pll/*.lef"
+built = "build/pll/*.lef"
+
+[[rebuilt]]
+committed = "views/tmt_pll/*.lib"
+built = "build/pll/*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["flow/column/func.sdc"]

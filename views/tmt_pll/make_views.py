@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """PLL abstract and timing views"""
 
+import argparse
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
@@ -281,11 +282,16 @@ library (tmt_pll_{corner}) {{
 
 
 def main():
-    (HERE / "tmt_pll.lef").write_text(lef_text())
-    print("wrote tmt_pll.lef")
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", type=Path, default=HERE, help="folder for the views (default: beside this script)")
+    args = parser.parse_args()
+
+    args.out.mkdir(parents=True, exist_ok=True)
+    (args.out / "tmt_pll.lef").write_text(lef_text())
+    print(f"wrote {args.out / 'tmt_pll.lef'}")
     for corner in CORNERS:
-        (HERE / f"tmt_pll_{corner}.lib").write_text(lib_text(corner))
-        print(f"wrote tmt_pll_{corner}.lib")
+        (args.out / f"tmt_pll_{corner}.lib").write_text(lib_text(corner))
+        print(f"wrote {args.out / f'tmt_pll_{corner}.lib'}")
 
 
 if __name__ == "__main__":
