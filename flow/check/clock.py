@@ -14,6 +14,11 @@ SKEW_LIMIT = 100.0
 GROUP = ("core_clk", "axil_clk")
 JUDGED_CORNER = "SS"
 
+# The specification's tolerance on the forwarded clock (ps): core_clk_out against the mean arrival at the port
+# registers, judged at every corner. Each port group's registers are read on the clock that its budgets name.
+FORWARD_TOLERANCE = 10.0
+FORWARD_GROUPS = {"stream": "core_clk", "axil": "axil_clk"}
+
 
 def read_table(path):
     """Latest rise arrival of each clock at each register and SRAM clock pin, and the pins where a clock is ideal."""
@@ -30,6 +35,45 @@ def read_table(path):
     for (clock, pin, master), time in latest.items():
         arrivals.setdefault(clock, []).append((time, pin, master))
     return arrivals, sorted(ideal)
+
+
+def read_forward(path):
+    """The core clock's arrival at core_clk_out, and each port group's register arrivals on its clock."""
+    port = None
+    groups = {}
+    with open(path) as handle:
+        for line in handle:
+            group, pin, clock, time = line.rstrip("\n").split("\t")
+            if group == "port" and clock in ("core_clk", "core_clk_out"):
+                port = float(time)
+            elif FORWARD_GROUPS.get(group) == clock:
+                groups.setdefault(group, []).append((float(time), pin))
+    return port, groups
+
+
+def judge_forward(session, faults):
+    """Compare core_clk_out with the mean arrival at each group's port registers."""
+    table = os.path.join(session.folder, "forward.tsv")
+    if not os.path.isfile(table):
+        faults.append(f"{session.name}: no forwarded clock table {table}")
+        return
+    port, groups = read_forward(table)
+    if port is None or not math.isfinite(port):
+        faults.append(f"{session.name}: no core_clk arrival at core_clk_out in {table}")
+        return
+    for group, clock in FORWARD_GROUPS.items():
+        arrivals = sorted(groups.get(group, []))
+        if not arrivals:
+            faults.append(f"{session.name}: no {group} port register on {clock} in {table}")
+            continue
+        mean = sum(time for time, _ in arrivals) / len(arrivals)
+        offset = port - mean
+        print(f"clock: {session.name} core_clk_out at {port:.1f} ps, {group} port registers on {clock} "
+              f"{arrivals[0][0]:.1f} to {arrivals[-1][0]:.1f} ps over {len(arrivals)} pins, mean {mean:.1f} ps, "
+              f"offset {offset:+.1f} ps, tolerance {FORWARD_TOLERANCE:.0f} ps")
+        if abs(offset) > FORWARD_TOLERANCE:
+            faults.append(f"{session.name}: core_clk_out {offset:+.1f} ps from the mean arrival at the {group} port "
+                          f"registers, over {FORWARD_TOLERANCE:.0f} ps")
 
 
 def level(pin):
@@ -60,6 +104,7 @@ def main():
         if session_faults or not os.path.isfile(table):
             faults += session_faults or [f"{session.name}: no clock table {table}"]
             continue
+        judge_forward(session, faults)
         arrivals, ideal = read_table(table)
         print(f"clock: {session.name}{note}: {figures['clock_pins'][0]} register and SRAM clock pins")
         if ideal:

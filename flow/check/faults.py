@@ -11,6 +11,9 @@ import sys
 # SRAM clock pin pushed late in the clock fault, and by how much (ps)
 LATE_PIN_DELAY = 700
 
+# Delay added on the forwarded clock's port net in the forwarded clock fault (ps)
+LATE_FORWARD_DELAY = 60
+
 # VDD drop written into the copied report (mV), over 2% of 0.63 V on its own
 OVER_DROP_MV = 13.0
 
@@ -48,6 +51,37 @@ $pins finish
     print(f"faults: {target}: copy of {source} with one SRAM clock pin {LATE_PIN_DELAY} ps late")
 
 
+def untime_lock(source, target):
+    """Append to a copy of the shift constraints a false path into the lock synchronizers' first stages."""
+    shutil.copyfile(source, target)
+    with open(target, "a") as handle:
+        handle.write("""
+# Deliberate fault for the flat check: the lock synchronizers' first stages taken out of timing
+set_false_path -to [get_cells *lock_sync*first_stage_reg]
+""")
+    print(f"faults: {target}: copy of {source} with the lock synchronizers untimed")
+
+
+def late_forward(source, target):
+    """Append to a copy of the constraints a net delay that makes core_clk_out late against its port registers."""
+    shutil.copyfile(source, target)
+    with open(target, "a") as handle:
+        handle.write(f"""
+# Deliberate fault for the clock check: core_clk_out made {LATE_FORWARD_DELAY} ps late
+set late_port [sta::get_port_pin_error pin [get_ports core_clk_out]]
+set pins [[$late_port net] connected_pin_iterator]
+while {{[$pins has_next]}} {{
+  set pin [$pins next]
+  if {{[$pin is_leaf] && [$pin is_driver]}} {{
+    set_assigned_delay -net -from $pin -to [get_ports core_clk_out] {LATE_FORWARD_DELAY}
+    puts "flat: fault late_forward from [get_full_name $pin]"
+  }}
+}}
+$pins finish
+""")
+    print(f"faults: {target}: copy of {source} with core_clk_out {LATE_FORWARD_DELAY} ps late")
+
+
 def over_drop(source, target):
     """Copy a sign-off report with its worst VDD drop raised past the whole budget of both levels."""
     with open(source) as handle:
@@ -82,7 +116,7 @@ def slvt_netlist(source, target, share):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("kind", choices=["cut-spef", "late-clock", "over-drop", "slvt-netlist"])
+    parser.add_argument("kind", choices=["cut-spef", "untime-lock", "late-clock", "late-forward", "over-drop", "slvt-netlist"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--share", type=float, default=40.0, help="SLVT share of the renamed netlist (%)")
@@ -93,8 +127,12 @@ def main():
     os.makedirs(os.path.dirname(args.target) or ".", exist_ok=True)
     if args.kind == "cut-spef":
         cut_spef(args.source, args.target)
+    elif args.kind == "untime-lock":
+        untime_lock(args.source, args.target)
     elif args.kind == "late-clock":
         late_clock(args.source, args.target)
+    elif args.kind == "late-forward":
+        late_forward(args.source, args.target)
     elif args.kind == "over-drop":
         over_drop(args.source, args.target)
     else:

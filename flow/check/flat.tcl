@@ -169,4 +169,60 @@ foreach pin [all_registers -clock_pins] {
 }
 close $table
 puts "flat: clock_pins $pins"
+
+# tabulate the forwarded clock and the port registers
+# Each time is midway between the early and the late arrival of the rising edge, as the port budgets take it: the
+# core clock at core_clk_out, and each clock at the registers that the stream and AXI4-Lite ports reach.
+if {$mode eq "func"} {
+  set register_clocks {}
+  foreach pin [all_registers -clock_pins] {
+    dict set register_clocks [get_full_name [$pin instance]] $pin
+  }
+  set table [open $session/forward.tsv w]
+  set port_pin [sta::get_port_pin_error pin [get_ports core_clk_out]]
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$port_pin vertices] 0] rise] {
+    dict for {at time} $corners {
+      puts $table [join [list port core_clk_out $clock [format %.2f [sta::time_sta_ui $time]]] \t]
+    }
+  }
+  set port_groups {
+    stream {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tdest[*] m_axis_tready s_axis_tready m_axis_tdata[*]
+      m_axis_tvalid m_axis_tlast m_axis_tid[*] m_axis_tuser}
+    axil {s_axil_*}
+  }
+  dict for {group patterns} $port_groups {
+    set ports [get_ports $patterns]
+    set reached {}
+    set inputs [lsearch -all -inline -exact -not [lmap port $ports {
+      expr {[get_property $port direction] eq "input" ? $port : ""}
+    }] ""]
+    set outputs [lsearch -all -inline -exact -not [lmap port $ports {
+      expr {[get_property $port direction] eq "output" ? $port : ""}
+    }] ""]
+    # Take each search's path ends before the next search, which frees them.
+    foreach {kind ports_of_kind count} [list -from $inputs 1 -to $outputs 10] {
+      if {![llength $ports_of_kind]} continue
+      foreach end [find_timing_paths $kind $ports_of_kind -path_delay max -group_path_count 100000 \
+          -endpoint_path_count $count] {
+        foreach pin [list [get_property $end startpoint] [get_property $end endpoint]] {
+          set instance [$pin instance]
+          if {$instance eq "NULL"} continue
+          set name [get_full_name $instance]
+          if {[dict exists $register_clocks $name]} {
+            dict set reached $name [dict get $register_clocks $name]
+          }
+        }
+      }
+    }
+    dict for {instance pin} $reached {
+      dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+        dict for {at time} $corners {
+          puts $table [join [list $group [get_full_name $pin] $clock [format %.2f [sta::time_sta_ui $time]]] \t]
+        }
+      }
+    }
+    puts "flat: port_registers_$group [dict size $reached]"
+  }
+  close $table
+}
 puts "flat: done"
