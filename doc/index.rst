@@ -3,8 +3,8 @@ Mealworm-TMT documentation
 
 Mealworm-TMT is the tensor memory tile column: eight INT8 matrix tiles, the top level that
 streams operands and results between them and the fabric, and a PLL, on ASAP7 at 1.0 GHz.
-Read the specification first, and the interface specification when you drive or verify the
-column.
+Read the specification first, the interface specification when you drive or verify the
+column, and the integration notes when you place it on the device.
 
 .. list-table::
    :header-rows: 1
@@ -26,3 +26,6 @@ column.
      - The LEF, Liberty and Verilog views of the PLL and the datasheet figures they encode
    * - `Tile budgets <budgets.rst>`_
      - The tile's port and clock budgets, derived from the column floorplan
+   * - `Integration notes <integration.rst>`_
+     - Outline, pins, orientation, the PLL ring, power and bumps, clocks, resets, scan, the views
+       handed over, and what in them is estimated

@@ -1,0 +1,427 @@
+Integration notes
+=================
+
+The column is a hard macro of 275.40 x 627.04 um. It contains eight tiles, the top-level logic that
+joins them to the fabric, and a PLL of its own, so you need give it only a 100 MHz reference, three
+resets, its AXI4-Lite and stream connections, a test port and bumps on its M9 power straps. Columns
+share nothing, so each of the sixteen gets its own. The design is described in the Mealworm-TMT
+specification and the behaviour at every port in the Mealworm-TMT interface specification. Figures
+marked column-r14 are those of that run and will change with the next one.
+
+Outline and pins
+----------------
+
+The origin is the south-west corner of the outline, and the column is built in orientation R0. The
+PLL sits in the north-west corner, the stream pins on the south edge and every other signal pin on
+the west edge, in a strip between the top row of tiles and the PLL ring. The north and east edges
+carry no signal pins. The specification, section Column floorplan, derives the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 30 52
+
+   * - Edge
+     - Layer
+     - Position (um)
+     - Pins
+   * - West
+     - M4
+     - y 557.820 to 558.012
+     - ``ref_clk``, ``ref_rst_n``, ``core_rst_n``
+   * - West
+     - M4
+     - y 554.076 to 557.340
+     - ``test_mode``, ``scan_en``, ``scan_clk``, ``scan_in[15:0]``, ``scan_out[15:0]``
+   * - West
+     - M4
+     - y 542.460 to 553.596
+     - ``axil_rst_n``, ``axil_phase`` and the 115 ``s_axil_*`` pins
+   * - South
+     - M5
+     - x 87.180 to 137.292
+     - the 262 ``s_axis_*`` pins
+   * - South
+     - M5
+     - x 137.676
+     - ``core_clk_out``
+   * - South
+     - M5
+     - x 138.060 to 188.364
+     - the 263 ``m_axis_*`` pins
+   * - Top
+     - M9
+     - straps over the whole outline
+     - ``VDD``, ``VSS``, ``VDDA`` (see Power)
+
+West pins are 0.096 um apart and south pins 0.192 um apart. Every pin is 0.144 um deep and
+0.024 um wide and lies on a track of 0.048 um pitch with a 0.012 um offset from the origin. Place
+the origin on a multiple of 0.048 um in both directions, so that the pins land on your M4 and M5
+tracks. Neither side of the outline is a whole number of tracks (275.40 um is 5,737.5 and 627.04 um
+is 13,063.3), so set columns at a pitch of at least 275.424 um across and 627.072 um up, not
+edge to edge.
+
+Orientation and abutment
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 54
+
+   * - Orientation
+     - PLL corner
+     - Signal pins
+     - Use
+   * - R0
+     - north-west
+     - west, south
+     - as built
+   * - MY
+     - north-east
+     - east, south
+     - allowed, with a bump map of its own
+   * - MX
+     - south-west
+     - west, north
+     - not allowed
+   * - R180
+     - south-east
+     - east, north
+     - not allowed
+   * - R90, R270
+     -
+     -
+     - not allowed
+
+MY keeps the streams on the south edge and the PLL on the north edge, and its pins stay on track
+with the origin on the 0.048 um grid. Its M9 bands move, however. A mirrored VDD band lies within
+1.62 um of where an unmirrored column has a VSS band, so a mirrored column needs the mirror image of
+the bump list (x becomes 275.40 - x). MX and R180 turn the streams to the north and put the PLL in a
+south corner, away from where the fabric delivers the streams and the reference. They also move the
+west pins off the M4 tracks, because the height is not a whole number of tracks. A rotation by 90
+degrees turns the rows, which the ASAP7 cells do not allow.
+
+Two columns may abut only along edges without pins. An R0 column and an MY column may therefore
+stand back to back, east edge to mirrored east edge, with their PLLs at the two outer corners. Never
+abut the west or south edge of an R0 column (the east or south edge of an MY column), since you must
+route to its pins from outside. The west strip holds 155 pins in 15.6 um of edge and the south edge
+526 pins in 101 um, so leave a channel in front of each. The north edge may meet anything that
+stays outside the outline.
+
+PLL ring
+~~~~~~~~
+
+The PLL (60 x 48 um) is placed at (10.044, 569.04) um with its pins on its east edge. Its ring of
+10 um is part of the column and spans x 0 to 80.044 um and y 559.04 to 627.04 um, so it reaches
+the west and north edges. Below M8, nothing but the PLL's own supply crosses the PLL or its ring.
+The only opening is a corridor on M4 and M5 in front of the PLL pins (x 70.044 to 80.044 um,
+y 574.04 to 587.68 um), through which the column's own nets reach the PLL. The abstract shows the
+ring as an obstruction on M1 to M7.
+
+The column uses every layer from M1 to M9 across its outline, for its own signals up to M7 and for
+its grid above, so route none of your signals or straps over it.
+
+Power
+-----
+
+The column is fed from bumps that land on its M9 straps. VDD and VSS reach every tile and the
+top-level cells, and VDDA reaches only the PLL, which shares VSS with the core. The core grid stops
+at the PLL ring. Inside the ring the PLL has M9 straps of its own for VDDA and VSS, and its VSS
+straps are joined across the ring to a core VSS band below them. In column-r14 these are one VDDA
+strap at x = 55.89 um and one VSS strap at x = 37.89 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Layer
+     - Straps
+   * - M8
+     - 1.92 um straps, horizontal, VDD and VSS in turn every 3 um
+   * - M9
+     - vertical bands of three 1.92 um straps 6 um apart. A VDD band starts every 36 um from
+       x = 13.89 um and a VSS band every 36 um from x = 31.89 um.
+   * - M7
+     - 0.544 um pairs every 10.8 um over the core and every 2.72 um over the tiles
+
+Each bump is a 16 um pad over one band, and bumps follow each other along a band at 36 um or less.
+``signoff/column.bumps.toml`` lists the feed points that the sign-off's drop analysis used: the
+middle of every bump and 6 um either side of it, on each strap of its band. Place one of your
+bumps at every bump position of that list. The power grid stage writes the list
+(``make column-pdn COLUMN_WRITE_BUMPS=1``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 16 22 22
+
+   * - Rail
+     - Bumps (column-r14)
+     - Power
+     - Current at 0.63 V
+     - Per bump
+   * - VDD
+     - 140 on eight bands (16 on each of the two bands below the ring, 18 on the others)
+     - 585.8 mW
+     - 0.93 A
+     - 6.6 mA
+   * - VSS
+     - 122 on seven bands, and 2 on the PLL's VSS strap
+     - 589.8 mW
+     - 0.94 A
+     - 7.6 mA
+   * - VDDA
+     - 1, at (55.89, 589.04) um over the PLL's VDDA strap
+     - 4.0 mW
+     - 6.3 mA
+     - 6.3 mA
+
+The power is that of the column-r14 sign-off on the workload run at TT and 1.0 GHz, 589.78 mW in
+all, with each tile counted at the 72.27 mW of its own run and the PLL at the datasheet's 4 mW. The
+currents are that power divided by the slow corner's 0.63 V, which bounds them from above. The drop
+analysis applies the same power at 0.70 V and so draws about 10% less current.
+
+The static drop limit is 2% of 0.63 V (12.6 mV) on each rail, counted from the bump down. A tile
+takes 0.5% (3.15 mV) and the column grid 1.5% (9.45 mV), because their drops add. The analysis
+holds every bump at the ideal supply, so none of the 2% is left for the package and bumps. Budget
+their drop separately.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Rail
+     - Tile (tile-r13)
+     - Column (column-r14)
+     - Sum
+     - Limit
+   * - VDD
+     - 3.32 mV
+     - 6.99 mV
+     - 10.31 mV
+     - 12.6 mV
+   * - VSS
+     - 3.37 mV
+     - 7.69 mV
+     - 11.06 mV
+     - 12.6 mV
+   * - VDDA
+     -
+     - 9.43 mV
+     - 9.43 mV
+     - 12.6 mV
+
+The sign-off judges each level's share as a percentage of 0.70 V, the supply of its analysis.
+Against 0.63 V the tile's drops are 0.17 mV (VDD) and 0.22 mV (VSS) over its 3.15 mV share, and
+the column's VDDA drop leaves 0.02 mV of its 9.45 mV. The sums, which ``make check-ir`` judges
+against 12.6 mV, are within the limit. Note that the VDDA bump must sit exactly where the list puts
+it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Port
+     - Dir
+     - Use
+   * - ``ref_clk``
+     - in
+     - 100 MHz reference of this column's PLL, also the clock of its PLL controller
+   * - ``core_clk_out``
+     - out
+     - the 1.0 GHz core clock, forwarded from the tree at the mean arrival at the registers
+   * - ``axil_phase``
+     - out
+     - high in the core cycle that ends on a rising edge of the 500 MHz ``axil_clk``
+   * - ``scan_clk``
+     - in
+     - 100 MHz shift clock, used only while ``test_mode`` is high
+
+Every column takes its own ``ref_clk``. Its PLL multiplies the reference by ten, and the core clocks
+of two columns have no fixed phase even when one reference feeds both. Treat each column as a clock
+domain of its own.
+
+Port budgets count from the rising edge of ``core_clk_out``: streams 400 ps in and 450 ps out, and
+AXI4-Lite 1.0 ns each way, as the interface specification gives in section Port timing. Time your
+side of each port against ``core_clk_out``, never against the PLL output or the reference.
+
+The AXI4-Lite slave runs on ``axil_clk``, which a clock gate inside the column makes from every
+other core pulse. Its rising edges are the rising edges of ``core_clk_out`` that end a cycle with
+``axil_phase`` high. Clock your AXI4-Lite master from ``core_clk_out`` with ``axil_phase`` as its
+enable, or from a divide-by-two of ``core_clk_out`` aligned by ``axil_phase``.
+
+Resets
+------
+
+Each reset pin is active low and asynchronous at the pin, and each enters a synchronizer of its own
+domain. A reset pin is bounded by 1.0 ns to its synchronizer and has no hold check. Because
+``core_rst_n`` and ``axil_rst_n`` are synchronized in clocks that come from the PLL, they act only
+while the PLL runs. ``ref_rst_n`` holds both PLL-clocked domains in reset by itself.
+
+At power-up:
+
+1. Start ``ref_clk`` with all three resets low. ``core_clk_out`` stays low.
+2. Release ``ref_rst_n``. The PLL controller resets the PLL with the factor 10 (1.0 GHz), waits for
+   lock and releases both PLL-clocked domains within four reference cycles after lock. The
+   datasheet gives no lock time, and the Verilog model locks after 32 reference cycles.
+3. Release ``core_rst_n`` and ``axil_rst_n`` at any time after ``ref_rst_n``.
+4. Read STATUS until it returns 1 (PLL locked, core domain out of reset). A read issued earlier
+   waits, because the slave holds its ready outputs low until its domain leaves reset.
+
+A legal write of PLL_CFG (5 to 10, for 500 MHz to 1.0 GHz) starts a relock. The column answers the
+write, stops taking AXI4-Lite accesses, ends the stream packets under way, resets the PLL with the
+new factor and releases its domains after lock. ``core_clk_out`` is low while the PLL is in reset
+and then runs at the new frequency, and the tiles lose their state. Before the write, arm every tile
+to which you send a fill and keep the egress receiver taking beats, or the relock waits. Timing is
+signed off at 1.0 GHz only, and every lower factor gives more time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Event
+     - What continues
+   * - ``core_rst_n`` alone
+     - The AXI4-Lite slave and the column registers. Tile windows answer SLVERR and both
+       streams are held.
+   * - ``axil_rst_n`` alone
+     - The tiles and both streams. A tile access in flight completes on the core side.
+   * - ``ref_rst_n``
+     - Nothing. The whole column restarts, and the stream partners must restart their packets.
+   * - Loss of lock
+     - The PLL setting and the in-packet flags. Both PLL-clocked domains are held in reset
+       until lock returns.
+
+The interface specification gives the ports during and after each of these in section Resets,
+relock and loss of lock, including the shortest reset pulses and an access in the first cycle
+after each reset.
+
+Scan
+----
+
+Hold ``test_mode`` high for the whole test. It selects ``scan_clk`` at both clock multiplexers and
+opens every clock gate, so every register runs on ``scan_clk``. Raise ``scan_en`` to shift at up to
+100 MHz. The shift budgets are 3.0 ns each way from the mean arrival of ``scan_clk``.
+
+Chain i runs from ``scan_in[i]`` through a share of the top-level registers and then chain
+(i mod 2) of tile (i div 2), and ends on a top-level register beside ``scan_out[i]``. A lockup
+latch sits where the chain enters the tile, and another wherever it changes clock branch in the
+top level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Chains (column-r14)
+     - Flip-flops
+     - Lockup latches
+     - At ``scan_out``
+   * - 0, 2, 4, ... 14
+     - 1,708
+     - 1
+     - true
+   * - 1, 3, 5, ... 13
+     - 1,707
+     - 1
+     - inverted
+   * - 15
+     - 1,702
+     - 4
+     - true
+
+The chains hold all 27,315 scan flip-flops, and a full load takes 1,708 shifts (17.1 us at
+100 MHz). The 21 flip-flops of the synchronizers and reset stages stay out of the chains. The flow
+deals the top-level registers to the chains by place, so the lengths change from run to run. Only
+shift is a signed-off mode. A capture cycle with ``scan_en`` low is not timed.
+
+Views
+-----
+
+``make handoff`` writes the views of the routed databases into ``build/handoff/``, and
+``MANIFEST.tsv`` there gives each file's kind, corner or mode, run, commit and SHA-256.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Contents
+   * - ``column/tmt_column.gds``
+     - layout, with the tile's GDS merged in
+   * - ``column/tmt_column.v``
+     - netlist without physical cells
+   * - ``column/tmt_column_phys.v``
+     - netlist with the physical cells (taps, fill)
+   * - ``column/tmt_column_SS.spef``, ``_TT``, ``_FF``
+     - extracted parasitics of the top level
+   * - ``column/tmt_column_func.sdc``, ``_shift.sdc``
+     - constraints of the two modes
+   * - ``column/tmt_column.lef``
+     - abstract, with the PLL ring as an obstruction below M8 and the supply pins on M8 and M9
+   * - ``column/tmt_column_ss.lib``, ``_tt``, ``_ff``
+     - timing models, each written in a session of its own
+   * - ``tile/``
+     - the tile's LEF, Liberty at SS, TT and FF, GDS and netlist
+   * - ``pll/``
+     - the PLL's LEF, Liberty and Verilog model, as committed in ``views/tmt_pll``
+
+The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Both modes, ``func``
+and ``shift``, are signed off at all three corners with 5% on-chip variation. The
+kit has one set of RC rules, so the three SPEF files carry the same wire parasitics.
+
+The constraints take the mean clock arrival from the procedure ``at_mean_arrival`` of the sign-off
+installation (``/opt/signoff/sdc.tcl``), so read them where it is installed or set that arrival
+yourself.
+
+Where a view is only an approximation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A timing model has clock pins only at ports, while the column's clocks start inside it at the
+  PLL. The Liberty models cannot show ``axil_clk``, which the clock gate divides from the core
+  clock, or the scan clock multiplexer at the PLL output. Take the port timing from the SDC files
+  and the interface specification, and use the models for what they add to it.
+* The tile appears in the column's own checks as its abstract LEF and its Liberty. Its GDS and
+  netlist are complete, and flat timing reads both levels' netlists and parasitics.
+* The SRAM (``fakeram_256x64``) has a timing view at the typical corner only. Its delays take a
+  derate of 10% instead of 5% at every corner.
+* The PLL views are written from the datasheet figures, as the document PLL views describes. No
+  view is characterized.
+
+Estimates
+~~~~~~~~~
+
+These figures rest on the typical-only SRAM model or on an abstract, and are estimates:
+
+* the tile's setup and hold on paths to and from the SRAMs (the worst setup path of tile-r13 ends
+  at an SRAM data input and the worst hold path at an SRAM enable), and the bank read of about
+  465 ps,
+* the column's own slack (+14.1 ps setup at SS, +9.2 ps hold at FF in column-r14), timed on the
+  tile's Liberty, while flat timing of both levels removes the tile's abstract but keeps the SRAM
+  model,
+* the power (72.27 mW a tile, 62.6 mW of it in the SRAMs, 589.78 mW a column) and the currents
+  above,
+* the column's drop, for which each tile's current enters its M6 pins along its centre line and the
+  PLL's 4 mW is a load at its pins,
+* the column's DRC and LVS, which trace the tile to its pins and take the PLL as its LEF pins.
+
+Known weaknesses
+----------------
+
+* A relock waits for the ingress packet under way to end. Arm every tile to which you send fills
+  before you write PLL_CFG. ``ref_rst_n`` clears the in-packet flags, so reset the stream
+  partners with it.
+* Clock skew across both levels in column-r14 is 66.1 ps at SS, within 100 ps, but 108.1 ps at FF,
+  where it is not judged. The LVT taps and the tiles' LVT trees speed up more than the SLVT trunk.
+* In column-r14 the flat timing check fails in ``shift`` on the first stages of the two lock
+  synchronizers, which have no timed path because the PLL's lock output has no arc. Every path of
+  both levels meets.
+* The drc report of column-r14 holds one M2.S.2 and one M2.S.6 marker at (148.135, 3.870) um in
+  the south channel, beside an ECO hold buffer. The check passed without counting them, and the
+  shapes have not been looked at.
+* The tile's clock tree step leaves the old net of a buffered output port with the port's name,
+  and the ECO stage renames it (``out_valid_internal``).
+* With Verilator's random initial state, a tile assertion fires at the first core clock edge,
+  before the asynchronous clear of the reset copies.
+* ``make signoff`` has not yet run from a clean checkout on the scripts of column-r14. The column
+  has passed its full sign-off run by hand.
