@@ -104,7 +104,6 @@ def main():
         if session_faults or not os.path.isfile(table):
             faults += session_faults or [f"{session.name}: no clock table {table}"]
             continue
-        judge_forward(session, faults)
         arrivals, ideal = read_table(table)
         print(f"clock: {session.name}{note}: {figures['clock_pins'][0]} register and SRAM clock pins")
         if ideal:
@@ -148,6 +147,7 @@ def main():
         if judged and skew > SKEW_LIMIT:
             faults.append(f"{session.name}: skew {skew:.1f} ps over {SKEW_LIMIT:.0f} ps "
                           f"({group[0][1]} to {group[-1][1]})")
+        judge_forward(session, faults)
 
     if not any(session.corner == JUDGED_CORNER for session in found):
         faults.append(f"no {JUDGED_CORNER} session")

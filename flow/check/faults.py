@@ -68,16 +68,12 @@ def late_forward(source, target):
     with open(target, "a") as handle:
         handle.write(f"""
 # Deliberate fault for the clock check: core_clk_out made {LATE_FORWARD_DELAY} ps late
-set late_port [sta::get_port_pin_error pin [get_ports core_clk_out]]
-set pins [[$late_port net] connected_pin_iterator]
-while {{[$pins has_next]}} {{
-  set pin [$pins next]
-  if {{[$pin is_leaf] && [$pin is_driver]}} {{
+foreach pin [get_pins -of_objects [get_nets core_clk_out]] {{
+  if {{[get_property $pin direction] eq "output"}} {{
     set_assigned_delay -net -from $pin -to [get_ports core_clk_out] {LATE_FORWARD_DELAY}
     puts "flat: fault late_forward from [get_full_name $pin]"
   }}
 }}
-$pins finish
 """)
     print(f"faults: {target}: copy of {source} with core_clk_out {LATE_FORWARD_DELAY} ps late")
 
