@@ -367,26 +367,44 @@ Views
      - the PLL's LEF, Liberty and Verilog model, as committed in ``views/tmt_pll``
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Both modes, ``func``
-and ``shift``, are signed off at all three corners with 5% on-chip variation. The
-kit has one set of RC rules, so the three SPEF files carry the same wire parasitics.
+and ``shift``, are signed off at SS and FF with 5% on-chip variation. The kit has one set of RC
+rules, so the three SPEF files are copies of the flow's one extraction. The sign-off extracts again
+with its own via resistances, so its figures can differ from a run on these files by a few
+picoseconds.
 
-The constraints take the mean clock arrival from the procedure ``at_mean_arrival`` of the sign-off
-installation (``/opt/signoff/sdc.tcl``), so read them where it is installed or set that arrival
-yourself.
+The two SDC files name the column's ports. Map each port to the pin of your column instance, and
+define the core clock at the instance's ``core_clk_out`` pin. Every clock is defined at a port, and
+every port budget counts from the rising edge at ``core_clk_out``. ``axil_clk`` never leaves the
+column, so ``tmt_column_func.sdc`` times the AXI4-Lite ports against a virtual clock that you give
+the latency of ``core_clk_out``. Derates, loads and driving cells are yours to set. The flow's own
+constraints in ``flow/column`` count from a register at the mean clock arrival instead, through
+the procedure ``at_mean_arrival`` of the sign-off installation, and are not meant for the chip top.
 
 Where a view is only an approximation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * A timing model has clock pins only at ports, while the column's clocks start inside it at the
-  PLL. The Liberty models cannot show ``axil_clk``, which the clock gate divides from the core
-  clock, or the scan clock multiplexer at the PLL output. Take the port timing from the SDC files
-  and the interface specification, and use the models for what they add to it.
+  PLL. The models make ``core_clk_out`` the clock pin and move every arc by the forwarded clock's
+  delay from the PLL pin, so that their times count from the edge at ``core_clk_out``. They cannot
+  show ``axil_clk``, which the clock gate divides from the core clock, or the scan clock
+  multiplexer at the PLL output. They cover the functional mode only.
+* Each output's model arc holds only its latest clock-to-output delay, which can be up to 147 ps
+  later than its earliest (``s_axil_bvalid`` at SS). A hold check at the chip top on the models is
+  therefore optimistic. Take the earliest output times from flat timing or from the interface
+  specification's budgets, which give every output a minimum delay of 0.
+* The models carry no on-chip variation. The sign-off applies 5% to every cell and wire.
+* The abstract LEF obstructs M1 to M7 over the whole outline, the PLL ring included, and gives
+  ``VDD``, ``VSS`` and ``VDDA`` as pins on their M8 and M9 straps.
 * The tile appears in the column's own checks as its abstract LEF and its Liberty. Its GDS and
   netlist are complete, and flat timing reads both levels' netlists and parasitics.
 * The SRAM (``fakeram_256x64``) has a timing view at the typical corner only. Its delays take a
   derate of 10% instead of 5% at every corner.
 * The PLL views are written from the datasheet figures, as the document PLL views describes. No
   view is characterized.
+
+``make handoff-check`` reads the views back in fresh sessions: the manifest against the folder, the
+abstract, and each model's port figures against flat timing of the column at the same corner. In
+column-r14 every judged figure agreed within 0.5 ps, against a tolerance of 5 ps.
 
 Estimates
 ~~~~~~~~~
