@@ -90,6 +90,16 @@ proc load_parasitics {name} {
   read_sdc flow/column/$mode.sdc
 }
 
+# After an edit that adds cells and nets, lay the placement estimate again and read the extraction over it, so that
+# the new nets have the estimate and the rest their extracted wires. Timing on an edit without this stopped with
+# EST-0104 (inconsistent parasitics state) after the tie repair in make-signoff-r2.
+proc reload_parasitics {name} {
+  global build corners mode
+  estimate_parasitics -placement
+  read_spef -corner $corners $build/eco_$name.spef
+  read_sdc flow/column/$mode.sdc
+}
+
 proc electrical_misses {} {
   expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
 }
@@ -182,6 +192,7 @@ if {$step eq "func_SS"} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set slew_report [sta::redirect_string_end]
+  set tie_repairs 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ni {CORE_TIEHIGH CORE_TIELOW}} continue
@@ -204,6 +215,10 @@ if {$step eq "func_SS"} {
     set library [get_name [get_property [lindex [get_lib_cells [$master getName]] 0] library]]
     puts "eco: [$inst getName] ([$master getName]) breaks the slew limit at $over of its loads on [$net getName]"
     repair_tie_fanout -separation 1.0 $library/[$master getName]/[[$output getMTerm] getName]
+    incr tie_repairs
+  }
+  if {$tie_repairs} {
+    reload_parasitics ${step}_input
   }
 
   # Split a leaf clock net whose far sinks miss the clock slew limit, which applies at TT and is checked here at SS,
@@ -257,9 +272,7 @@ if {$step eq "func_SS"} {
     puts "eco: [llength $far] sinks of $name moved to [$sibling getName] beside [$leaf getName]"
   }
   if {$splits} {
-    estimate_parasitics -placement
-    read_spef -corner $corners $build/eco_${step}_input.spef
-    read_sdc flow/column/$mode.sdc
+    reload_parasitics ${step}_input
   }
 
   # Repair slew and load with the test controls let go, as the route step does, since repair skips the nets that
