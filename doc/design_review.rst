@@ -5,7 +5,7 @@ Before design work, the plan of the column was reviewed by working concrete case
 it: area and pin counts against the floorplan, timing budgets across levels and corners, the
 clock and power plans, and the design's own hazards. Only faults that could be shown with a
 failing case were kept. Rows R1 to R11 come from that review, and rows S1 to S6 from a second
-review of the refined design. Every fix is part of the specification and the interface
+review of the refined design. Rows C1 to C5 are faults that closure runs of the layout showed. Every fix is part of the specification and the interface
 specification.
 
 A test marked "planned" does not exist yet. Every bench run named below passes on the RTL,
@@ -151,6 +151,51 @@ and both Murphi models pass (``make model``).
      - Two in-packet flags survive a core reset and a loss of lock. The distributor drops the
        rest of a cut packet, and the collector sends one terminating beat with ``tuser`` 1.
      - bench runs reset_core and relock (loss of lock)
+   * - C1
+     - In ``shift`` the first stages of the two lock synchronizers had no timed path: the
+       shift constraints took every first stage out of timing, and the PLL's lock output has
+       no arc, so the flat check found two unconstrained endpoints (column-r14).
+     - low
+     - The shift constraints bound lock to its synchronizers by the same maximum delay as
+       ``func``, and leave those first stages out of the false paths.
+     - ``make check-flat`` on column-r14 with tile-r13 (passes in both modes);
+       ``make check-faults`` (the shift constraints without the bound fail the check)
+   * - C2
+     - No check compared ``core_clk_out`` with the port registers that its budgets count
+       from. Measured, it arrived 65.9 ps after the mean of the AXI4-Lite port registers at
+       FF (column-r14), since the clock gate's tap is cell delay and speeds up more than the
+       tiles' wire-heavy path.
+     - medium
+     - The clock check judges the offset at SS and FF against 10 ps (the specification,
+       section Forwarded clock). SLVT delay chains on the head and gate taps; the forward tap
+       aims midway between the stream and AXI4-Lite registers. Not closed: see signoff/pending.
+     - ``make check-clock`` (fails on column-r14); ``make check-faults`` (a late forwarded
+       clock fails it); runs/column-taps-r1
+   * - C3
+     - Skew over both levels was 66.1 ps at SS but 108.1 ps at FF (column-r14): every one of
+       the 71 earliest pins at FF is an AXI4-Lite register behind the clock gate.
+     - low
+     - The same tap change as C2. The skew target is judged at SS; the FF spread is a listed
+       weakness.
+     - ``make check-clock`` (reports FF, judges SS); runs/column-taps-r1
+   * - C4
+     - The deck's report for one drc window of column-r14 held an M2.S.2 and an M2.S.6 marker
+       at (148.135, 3.870) um: two line ends that the ECO stage's new route drew on adjacent
+       M2 tracks 18 nm apart (nets ``_06872_`` and ``_06884_``). The router's rules lack the
+       deck's short-edge spacings.
+     - low
+     - None yet: the sign-off counts neither rule class, and the design is not changed for
+       it. Listed as a weakness.
+     - planned
+   * - C5
+     - VDDA's drop rose from 3.86 mV (column-r12) to 9.43 mV (column-r14): the new grid left
+       one VDDA strap, 15 um from the PLL's current node, between the bump and the PLL.
+     - medium
+     - A PLL grid of five M7 straps at 3 um steps, three VDDA between two VSS, under VDDA's
+       bump, which the bump list feeds at nine points (the specification, section Power grid
+       and IR drop).
+     - grid-stage IR analysis of the new grid (0.48 mV); the sign-off's ir group on a final
+       column is planned
 
 The review found these figures sound on recomputation: the set capacity (1,024 words), about
 8,340 cycles for the 32x64x64 product (98% of peak), the overlap of fill and drain with

@@ -34,3 +34,10 @@ column-r13,93762ee,column,routed and extracted (no ECO),-9.6,-16.9,7.1,0,0,2093.
 column-r14,0e77a3a,column,clock tree,32.5,0.0,9.4,,,2080.5,14430,,3.7
 column-r14,0e77a3a,column,global route,17.2,0.0,11.1,0,,2091.0,14506,,3.7
 column-r14,0e77a3a,column,ECO stage routed and extracted,14.1,0.0,9.2,0,0,2095.9,14560,,3.8
+make-signoff-r2,a26c148,tile,place,150.9,0.0,19.3,,,3291.9,23574,55.5,1.8
+make-signoff-r2,a26c148,tile,clock tree,136.2,0.0,15.0,,,3445.4,24921,56.4,1.7
+make-signoff-r2,a26c148,tile,global route,106.9,0.0,12.4,0,,3454.3,25008,56.5,1.7
+make-signoff-r2,a26c148,tile,ECO stage routed and extracted,101.1,0.0,5.9,0,0,3469.9,25158,56.6,1.7
+make-signoff-r2,a26c148,column,place,-194.3,-895.4,36.5,,,1778.1,11988,,4.3
+make-signoff-r2,a26c148,column,clock tree,34.5,0.0,15.0,,,2068.3,14313,,3.8
+make-signoff-r2,a26c148,column,global route,20.0,0.0,15.0,0,,2098.2,14571,,4.1

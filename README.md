@@ -13,22 +13,20 @@ in its ring at the northwest corner, the spine's cells between the tiles and the
 (teal) at the spine's foot, pins red. flow/common/picture.py draws it from the final DEF (`make column-picture`, and
 `make tile-picture` for the tile into doc/images/tile_final.png).
 
-**Status: both levels pass their full sign-off runs; two items stay open.** The tile passes its full sign-off run
-(`SIGNOFF PASS tile`, run tile-r13, and again from a clean checkout in make-signoff-r1). The column of run column-r14
-(scripts of commit 0e77a3a) passes its full sign-off run (`SIGNOFF PASS column`, 29 groups) on tile-r13's views and
-GDS. Open: the project's flat timing check, which fails on two untimed synchronizer stages in `shift` although every
-path meets, and `make signoff` on the current scripts. The RTL is frozen at commit 888760b
-([runs/freeze.rst](runs/freeze.rst)).
-
-`make signoff` has run once from a clean checkout, at commit 86f9323, before the column's new power grid, clock trunk
-and ECO stage: it rebuilt both levels with the same figures as tile-r13 and column-r12, signed off the tile, and left
-the column OPEN on the misses listed then ([runs/make-signoff-r1.rst](runs/make-signoff-r1.rst)). The column of
-column-r14 has been through `signoff run` in full by hand, not yet through `make signoff`.
+**Status: not signed off.** The last `make signoff` from a clean checkout, make-signoff-r2 at commit a26c148,
+rebuilt the tile, whose sign-off run then failed on its IR drop (0.591% against 0.5%) and on one recorded figure that
+moved (setup slack 101.1 ps against 46.7 ps), and stopped in the column's ECO stage on an OpenROAD error
+(EST-0104), which commit 238b979 mends; the column's sign-off, the hand-off views and the cross-level checks did not
+run on that build ([runs/make-signoff-r2.rst](runs/make-signoff-r2.rst)). The latest full sign-off runs are by hand:
+the tile of tile-r13 (`SIGNOFF PASS tile`, and again from a clean checkout in make-signoff-r1) and the column of
+column-r14 (scripts of commit 0e77a3a, `SIGNOFF PASS column`, 29 groups) on tile-r13's views and GDS. Release 1.0
+has not been made. The RTL is frozen at commit 888760b ([runs/freeze.rst](runs/freeze.rst)).
 
 ## Targets
 
-Tile figures are from the full sign-off run of tile-r13 (layout built by the scripts of commit d683ec4, rebuilt
-unchanged from a clean checkout at 86f9323). Column figures are from the full sign-off run of column-r14 (layout built
+No `make signoff` run has yet covered both levels on the current scripts, so the table keeps the hand runs. Tile
+figures are from the full sign-off run of tile-r13 (layout built by the scripts of commit d683ec4, rebuilt unchanged
+from a clean checkout at 86f9323). Column figures are from the full sign-off run of column-r14 (layout built
 by the scripts of commit 0e77a3a), and cross-level figures from the project's own checks on column-r14 with tile-r13,
 unless named otherwise. Records are in [runs](runs/).
 
@@ -39,9 +37,10 @@ unless named otherwise. Records are in [runs](runs/).
 | Hold at FF (and SS, TT), tile | met | +11.5 ps at FF | tile-r13 | met |
 | Setup at SS, column top | 1.0 GHz | +14.1 ps at SS, both modes | column-r14 | met |
 | Hold, column top | met at every corner, both modes | +9.2 ps at FF, both modes | column-r14 | met |
-| Flat timing across both levels with extracted parasitics | closes both modes at SS and FF | `func`: setup +33.2 ps at SS, hold +9.6 ps at FF; `shift`: hold +12.8 ps at SS, +9.6 ps at FF; the check fails on two lock synchronizer first stages that have no path in `shift` | `make check-flat` on column-r14 and tile-r13 | timing met; check open |
+| Flat timing across both levels with extracted parasitics | closes both modes at SS and FF | `func`: setup +33.2 ps at SS, hold +9.6 ps at FF; `shift`: hold +12.8 ps at SS, +9.6 ps at FF, every endpoint constrained (the lock synchronizers' first stages bounded as in `func`, commit 8e98bfd) | `make check-flat` on column-r14 and tile-r13 | met |
 | Insertion delay from the PLL pin | 600 ps (700 ps on `axil_clk`) | `core_clk` 514.0 to 580.1 ps at SS; `axil_clk` 524.3 to 530.1 ps | `make check-clock` on column-r14 and tile-r13 | met |
 | Skew across both levels | 100 ps | 66.1 ps at SS over 27,395 register and SRAM clock pins of both levels (108.1 ps at FF, not judged) | `make check-clock` on column-r14 and tile-r13 | met at SS |
+| Forwarded clock `core_clk_out` against the port registers | within 10 ps at SS and FF (the specification, section Forwarded clock) | AXI4-Lite registers +14.8 ps at SS, +65.9 ps at FF; stream registers +8.8 and -0.2 ps | `make check-clock` on column-r14 and tile-r13 (before the SLVT tap chains of commit dafe835) | missed |
 | Tile clock tree | - | insertion 199 ps from the clk pin, skew 44.8 ps at SS | tile-r13 | - |
 | Static IR drop | 2% on VDD, VSS, VDDA (tile 0.5%, column 1.5%) | tile 0.47% VDD, 0.48% VSS; column 1.00% VDD, 1.10% VSS, 1.35% VDDA; both levels added (`make check-ir`, against 12.6 mV, 2% of 0.63 V): VDD 10.31 mV (1.64%), VSS 11.06 mV (1.76%), VDDA 9.43 mV (1.50%) | tile-r13, column-r14 | met |
 | Tile outline and utilization | near square, 54% at start | 127.39 x 127.44 um core, 53.9% at floorplan, 56.6% routed | tile-r13 | met |
@@ -79,21 +78,30 @@ Closed:
 
 Open (each with its figure in signoff/pending):
 
-- The flat timing check fails in `shift` on two unconstrained endpoints, the first stages of the two lock
-  synchronizers: the shift constraints take every synchronizer's first stage out of timing and the PLL's lock output
-  has no arc in its view, so these D pins have no path. Every path of both levels meets.
-- `make signoff` has not been run from a clean checkout on the scripts of column-r14; a run takes about four hours.
+- `make signoff` from a clean checkout with every check passing: make-signoff-r2 stopped in the column's ECO stage
+  (mended since) and its tile failed `ir` and `record`, so no run yet covers both levels on the current scripts.
+- The tile's static IR drop in make-signoff-r2, 0.591% on VDD against 0.5%, at a buffer beside an SRAM; tile-r13 read
+  0.47%. Its cause has not been analysed.
+- The forwarded clock (the clock check): the clock gate's tap of delay buffers speeds up more from SS to FF than the
+  tiles' wire-heavy clock path, so the AXI4-Lite port registers run early at FF. Five tree variants were tried
+  ([runs/column-taps-r1.rst](runs/column-taps-r1.rst)); the SLVT delay chains are in the scripts, and the best
+  variant left the gate tap 34.2 ps ahead of the tiles at FF.
+- Release 1.0 and the hand-off folder from a clean checkout: `make handoff` and `make handoff-check` passed on a
+  development build of column-r14's layout, not yet inside a `make signoff` run.
+
 Known weaknesses, each found by a run or by reading the design:
 
-- The tile's clock tree step leaves the old net of a buffered output port with the port's name, and the ECO stage
-  renames it (`out_valid_internal`). The clock tree script will be mended when the tile is built again.
 - A detailed route in a new session over an existing route starts over on the whole die, so both ECO stages route
   every net again along the kept guides when they have anything to repair (about half an hour at the column).
-- The deck's report for one window of column-r14's drc run holds one M2.S.2 and one M2.S.6 marker at
-  (148.135, 3.870) um in the south channel, beside an ECO hold buffer; the drc check passed without counting them, and
-  the shapes there have not been looked at.
-- Clock skew across both levels at FF is 108.1 ps (judged at SS only): the LVT taps and the tiles' LVT trees speed up
-  more than the SLVT trunk from SS to FF, and the clock gate's tap starts above the trunk.
+- The ECO stage's new route in column-r14 drew two M2 line ends 18 nm apart at (148.149, 3.87) um (nets `_06872_`
+  and `_06884_`), which break the deck's M2.S.2 and M2.S.6 short-edge rules; the router's rules lack them, and the
+  sign-off counts neither class. Not mended.
+- Clock skew across both levels at FF is 108.1 ps in column-r14 (judged at SS only), set by the AXI4-Lite registers
+  behind the clock gate, as in the forwarded clock item.
+- The IR shares of the two levels are judged by the sign-off at 0.70 V; against 0.63 V the tile's 3.32 mV of
+  tile-r13 exceeds its 0.5% share (3.15 mV), while the sum over both levels passes (`make check-ir`).
+- The hand-off's chip-top SDC files are only parsed back, not applied to a chip top; the Liberty models keep only
+  the latest clock-to-output, so their earliest outputs are optimistic for hold at the chip top by up to 147 ps.
 - A relock waits for the current ingress packet to end, so software must arm every tile it sends fills to before it
   writes PLL_CFG. `ref_rst_n` clears the in-packet flags, so the stream partners must restart their packets with it.
 - The level scripts repeat their opening lines and the filler list, and the two placement scripts repeat their
@@ -103,7 +111,7 @@ Known weaknesses, each found by a run or by reading the design:
 
 You need the installed tools of this machine: Yosys (with read_slang), OpenROAD and OpenSTA, Verilator, Icarus
 Verilog, Python 3, KLayout, the OpenROAD flow's ASAP7 platform in `$FLOW_HOME` (read where it lies), rumur for the
-protocol models, and the installed `signoff` command, which is the project's sign-off. `build/` may be a link to a
+protocol models (Debian package rumur: `apt-get install rumur`), and the installed `signoff` command, which is the project's sign-off. `build/` may be a link to a
 cache folder.
 
 | Command | What it does |
