@@ -70,7 +70,7 @@ Closed:
   rebuilt, faults and record do not apply). Its figures are recorded in runs/signoff.csv.
 - `make signoff` from a clean checkout (make-signoff-r1, at 86f9323): both levels rebuilt to GDS, the tile signed off,
   the column OPEN on the misses listed at that commit, and the project's own checks.
-- The project's own checks on column-r14 with tile-r13: the clock check, the IR sum, the SLVT share, the scan shift
+- The project's own checks on column-r14 with tile-r13: the clock check (which fails on the forwarded clock, listed below), the IR sum, the SLVT share, the scan shift
   simulation through all sixteen chains of the routed column and both chains of the routed tile, the four-state reset
   simulation, and the floorplan check of both final databases; each is seen to fail on a bad input (runs/logic-r1.rst,
   runs/checks.rst). The grid stage's comparison of the sign-off's bump feed points with its own list was seen to fail
