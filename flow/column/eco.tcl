@@ -156,16 +156,74 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
-set nets_before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK}} {
-    dict set nets_before [$net getName] [net_pins $net]
+proc note_design {} {
+  global block nets_before cells_before
+  set nets_before [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      dict set nets_before [$net getName] [net_pins $net]
+    }
+  }
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
 }
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+
+# Legalize only new and resized cells, with every other cell locked where it is, so that few wires change.
+proc legalize_new_cells {} {
+  global block cells_before
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
+
+# the nets whose pins changed, or whose cells were added, resized or moved, since note_design
+proc touched_nets {} {
+  global block nets_before cells_before
+  set touched {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set cell [$inst getName]
+      if {![dict exists $cells_before $cell]
+          || [dict get $cells_before $cell] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        set changed 1
+      }
+    }
+    if {$changed} {
+      lappend touched $name
+    }
+  }
+  return $touched
+}
+
+# Remove the given nets' wires.
+proc destroy_wires {names} {
+  global block
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+note_design
 figure cells_before [logic_cells]
 
 # Start an incremental global route from the guides in the database, so that only the nets that repair touches get
@@ -304,40 +362,8 @@ if {$step eq "route"} {
   figure setup_ps_repaired [format %.1f [worst_slack -max]]
 }
 
-# Legalize only new and resized cells, with every other cell locked where it is, so that few wires change.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Collect the nets whose pins changed or whose cells were added, resized or moved.
-set touched {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-  set name [$net getName]
-  set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set cell [$inst getName]
-    if {![dict exists $cells_before $cell]
-        || [dict get $cells_before $cell] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-      set changed 1
-    }
-  }
-  if {$changed} {
-    lappend touched $name
-  }
-}
+legalize_new_cells
+set touched [touched_nets]
 figure cells_after [logic_cells]
 figure touched_nets [llength $touched]
 set file [open $build/eco_touched.txt a]
@@ -347,12 +373,7 @@ foreach name $touched {
 close $file
 
 # Remove the touched nets' wires and route them again globally.
-foreach name $touched {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+destroy_wires $touched
 global_route -end_incremental
 
 if {$step ne "route"} {
@@ -385,6 +406,41 @@ foreach net [$block getNets] {
   }
 }
 detailed_route -output_drc $reports/eco_drt_violations.rpt -verbose 1
+
+# Check slew and load on the new wires, which the repair above saw only as estimates, and repair what they break. In
+# column-r15 one pin read 321.3 ps against the 320 ps limit on the new wires after the func_SS step had repaired with
+# 20% in hand. Repair with a 10% margin, then route the touched nets again along new guides, with every other wire
+# kept, and check once more. The test controls are let go as in the func_SS step.
+proc route_electrical_misses {label} {
+  global build corners mode
+  estimate_parasitics -placement
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $build/eco_route_$label.spef
+  read_spef -corner $corners $build/eco_route_$label.spef
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  figure routed_${label}_slew_misses [sta::max_slew_violation_count]
+  figure routed_${label}_capacitance_misses [sta::max_capacitance_violation_count]
+  return $misses
+}
+if {[route_electrical_misses first]} {
+  report_check_types -max_slew -max_capacitance -violators
+  note_design
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  read_sdc flow/column/$mode.sdc
+  legalize_new_cells
+  set touched [touched_nets]
+  destroy_wires $touched
+  figure routed_repair_touched_nets [llength $touched]
+  figure routed_repair_cells [logic_cells]
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_drt_violations_repair.rpt -verbose 1
+  if {[route_electrical_misses second]} {
+    report_check_types -max_slew -max_capacitance -violators
+    puts "eco: slew or load misses remain after the routed repair"
+  }
+}
 
 # fill every row again in every flavour
 set fillers {}
