@@ -14,12 +14,13 @@ include $(sort $(wildcard mk/*.mk))
 .PHONY: help ci check-lock
 
 help:
-	@echo "make ci            the checks that CI runs (see README)"
-	@echo "make bench         every testbench run, locally with Verilator"
-	@echo "make model         the Murphi protocol models"
-	@echo "make tile-place    the tile through placement"
-	@echo "make column-place  the column through placement"
-	@echo "make signoff       both levels, then the sign-off command and the project's own checks"
+	@echo "make test            the checks of every landing, as CI runs them (make ci runs .ci/run itself)"
+	@echo "make signoff         both levels to GDS, the hand-off views, the sign-off command and the project's own checks"
+	@echo "make tile-finish     the tile to its final database and GDS (make column-finish for the column)"
+	@echo "make handoff         the hand-off folder in build/handoff (make handoff-check reads it back)"
+	@echo "make bench           every testbench run, locally with Verilator"
+	@echo "make model           the Murphi protocol models"
+	@echo "The README lists every command."
 
 check-lock:
 	signoff lock

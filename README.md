@@ -127,6 +127,7 @@ cache folder.
 | `make test` | the checks of every landing (CI runs it through `.ci/run`; about 17 minutes from a clean checkout): the sign-off command's lock, design, bench, coverage and mutants checks, the tile through global placement, the floorplan check, and the early sign-off of both levels |
 | `make signoff` | the tile to GDS; its sign-off run beside the column's build to GDS; the column's run; the project's own checks; logs in build/signoff/logs, results in build/signoff/result.txt |
 | `make tile-finish`, `make column-finish` | each level to its final database, netlist, SPEF and GDS, one saved database a stage; the ECO stages are `make tile-eco` and `make column-eco`; after a change to the column's power grid, `make column-pdn COLUMN_WRITE_BUMPS=1` writes the sign-off's bump feed points (signoff/column.bumps.toml) anew |
+| `make handoff`, `make handoff-check` | the hand-off folder in build/handoff from both final databases (the column's GDS with the tile's merged in, netlists, SPEF, chip-top SDC, abstract LEF, Liberty models at SS, TT and FF, the tile's and the PLL's views, a manifest), and its read-back; `make pll-views` writes the PLL's views from their generator into build/pll, which the sign-off compares with the committed ones; see the [integration notes](doc/integration.rst) |
 | `make tile-views` | the tile's abstract LEF and Liberty at SS, TT and FF, and its clock insertion |
 | `make bench` | the ten testbench runs, locally with Verilator |
 | `make bench-random` | the ten runs from Verilator's random initial state, once for each seed in `BENCH_RANDOM_SEEDS` (default 1 2 3), logs in build/sim-random ([runs/bench-random-r1.rst](runs/bench-random-r1.rst)) |
