@@ -1336,8 +1336,10 @@ module tmt_column_tb;
       fail("the core clock runs while ref_rst_n is low");
     end
 
-    // the first cycle after the reset: a stream beat and a read wait on the ports
+    // The first cycle after the reset: a stream beat and a read wait on the ports. The packet's later beats
+    // carry other tiles in s_axis_tdest, which the column must ignore from its very first beat after the reset.
     u_sink.stall_permille = 0;
+    u_source.scramble_dest = 1'b1;
     send(1, DENSE_32X8X64 + 1);
     ref_rst_n = 1'b1;
     wait_clock_run(400, "reference reset");
@@ -1347,6 +1349,7 @@ module tmt_column_tb;
     u_sink.exempt = 1'b0;
     configure(1, DENSE_32X8X64);
     wait_products(1, 1, 20000);
+    u_source.scramble_dest = 1'b0;
     flush(1);
     wait_drained(20000);
     if (u_sink.terminators_seen != 0) begin
@@ -1386,6 +1389,7 @@ module tmt_column_tb;
     int granted;
     int other;
     bit read_done;
+    bit write_done;
 
     note("relock while a tile must drain before its next fill and the collector serves another tile");
     configure(0, DENSE_32X8X64);
@@ -1491,6 +1495,33 @@ module tmt_column_tb;
     relock_write(32'hFFFF_FF0A);
     relock_settle(32'd10, "relock to the same setting");
     wait_ready(32'd10);
+    u_sink.exempt = 1'b0;
+
+    // A write presented during a relock is taken in the first cycle after the domains leave reset. It must
+    // be served as usual, so a legal PLL_CFG write there answers OKAY and starts the next relock.
+    note("PLL_CFG written as the first access after a relock");
+    relock_write(32'd9);
+    write_done = 1'b0;
+    fork
+      begin
+        axil_write(COLUMN_PLL_CFG, 32'd10, 4'hF, response);
+        write_done = 1'b1;
+      end
+    join_none
+    relock_settle(32'd9, "relock to 9 with a PLL_CFG write waiting");
+    for (int cycle = 0; !write_done; cycle++) begin
+      if (cycle > 4000) begin
+        fail("PLL_CFG 10, taken first after a relock, got no write response within 4000 core cycles");
+      end
+      @(posedge core_clk_out);
+    end
+    if (response !== OKAY) begin
+      fail($sformatf("PLL_CFG 10, taken first after a relock, answered %s", response_name(response)));
+    end
+    u_axil.no_accept = 1'b1;
+    relock_settle(32'd10, "relock to 10 started by the first access after a relock");
+    wait_ready(32'd10);
+    check_core_period(10);
     u_sink.exempt = 1'b0;
 
     note("loss of lock in mid-fill and mid-drain");
