@@ -884,10 +884,11 @@ cases that the reference model (``model/tmt_ref.py``) writes into ``tests/cases`
      - ``axil_rst_n`` alone in the middle of a tile access, and an access in the first cycle
        after it.
    * - reset_ref
-     - ``ref_rst_n`` alone in mid-traffic.
+     - ``ref_rst_n`` alone in mid-traffic, and a packet that waits on the port over the
+       release with other tiles in ``s_axis_tdest`` on its later beats.
    * - relock
-     - Legal and illegal PLL_CFG writes in mid-traffic, and a loss of lock forced through the
-       ``tmt_pll_sim`` package.
+     - Legal and illegal PLL_CFG writes in mid-traffic, a PLL_CFG write taken as the first
+       access after a relock, and a loss of lock forced through the ``tmt_pll_sim`` package.
 
 The core clock runs at 1.0 GHz (reference of 100 MHz times 10), ``axil_clk`` at 500 MHz, and
 the scan clock is not toggled in functional runs.
@@ -899,17 +900,25 @@ and that the ``fill_err`` bit of every tile matches the fills it was sent.
 Mutants that no test can catch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off's mutant check leaves three mutants alive. None of them changes any output
-under any sequence of port inputs that the specification allows, so no test is added. This
-rests on reading the RTL and the bench; the check's own proof did not finish for them.
+The sign-off's mutant check leaves two mutants alive. Neither changes any output under any
+sequence of port inputs in functional mode, so no test is added for them. The check's own proof
+does not finish on the column, and the reasoning is given here instead.
 
-* ``domain_run`` held at 1 where it enables the domain resets. The domains then leave reset
-  about two core cycles after lock rises instead of two to three reference cycles after.
-  The specification bounds the release only from above (within four reference cycles of
-  lock).
-* Bit 27 of the configuration bridge's read register inverted. The mutated flip-flop
-  toggles every cycle after a load, and the round trip to every tile row is an even number
-  of core cycles, so the AXI4-Lite slave always samples it at the parity where it reads 0.
-* ``product_last`` held at 1 in one MAC column's result load. The requantizer takes result
-  register 0 in the cycle after the load, at the same edge as the next write, so it still
-  sees the finished value.
+* Bit 27 of the configuration bridge's read register, inverted at the flip-flop's output. The
+  register holds its value through a feedback path, so the mutated bit toggles in every cycle
+  after a load. It reads 1 in the first cycle after the load, 0 in the second, and so on. The
+  configuration spine carries 16 bits, so the bit is always loaded with 0. The bridge sends a
+  request only in a cycle with ``axil_phase`` high, and a tile acknowledges exactly two cycles
+  after its request, so the acknowledge of a tile in row r reaches the bridge
+  4 + 2·(3 - r) core cycles after the request. That is an even number, so the load falls on an
+  ``axil_clk`` edge and the slave reads the register at the next one, two core cycles later,
+  where the bit reads 0. A reset can only drop an acknowledge, and only the PLL controller's
+  reset restarts the divider, so no input sequence moves the load to the other phase. Only with
+  ``test_mode`` high, where ``axil_clk`` passes every core pulse, would the slave read the bit
+  one cycle after the load, and no functional operation is specified in that mode.
+* ``product_last`` held at 1 in the result load of MAC column 0. The result register is then
+  written at every valid step instead of only at the last step of an output. A load marks all
+  four result registers full, and the requantizer always takes the lowest-numbered full
+  register, so it takes register 0 in the cycle right after the load. It reads the value held
+  before that edge, which is the finished sum, and it reads register 0 again only after the
+  next load has replaced every intermediate value.
