@@ -93,7 +93,7 @@ $(COLUMN_BUILD)/route.hash: $(COLUMN_BUILD)/grt.hash COLUMN_FORCE
 	@$(COLUMN_STAMP) $@ flow/column/route.tcl $(COLUMN_COMMON) $< --setting threads=$(COLUMN_THREADS)
 
 $(COLUMN_BUILD)/eco.hash: $(COLUMN_BUILD)/route.hash COLUMN_FORCE
-	@$(COLUMN_STAMP) $@ flow/column/eco.tcl flow/column/func.sdc flow/column/shift.sdc flow/common/rc.tcl \
+	@$(COLUMN_STAMP) $@ flow/column/eco.tcl flow/column/extract.tcl flow/column/func.sdc flow/column/shift.sdc flow/common/rc.tcl \
 	  flow/common/summary.tcl flow/check/gate_liberty.py $(COLUMN_COMMON) $< --setting threads=$(COLUMN_THREADS)
 
 $(COLUMN_BUILD)/finish.hash: $(COLUMN_BUILD)/eco.hash COLUMN_FORCE

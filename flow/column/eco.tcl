@@ -410,12 +410,17 @@ detailed_route -output_drc $reports/eco_drt_violations.rpt -verbose 1
 # Check slew and load on the new wires, which the repair above saw only as estimates, and repair what they break. In
 # column-r15 one pin read 321.3 ps against the 320 ps limit on the new wires after the func_SS step had repaired with
 # 20% in hand. Repair with a 10% margin, then route the touched nets again along new guides, with every other wire
-# kept, and check once more. The test controls are let go as in the func_SS step.
+# kept, and check once more. The test controls are let go as in the func_SS step. Extract in a session of its own
+# from a saved copy, since extract_parasitics drops the wires' patches, and the database written below would then
+# break the minimum area and spacing rules on every net.
 proc route_electrical_misses {label} {
   global build corners mode
+  set copy $build/eco_route_$label.odb
+  write_db $copy
+  exec env EXTRACT_DATABASE=$copy EXTRACT_SPEF=$build/eco_route_$label.spef \
+    openroad -no_init -exit flow/column/extract.tcl > $build/logs/6_eco_extract_$label.log 2>@1
+  file delete $copy
   estimate_parasitics -placement
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $build/eco_route_$label.spef
   read_spef -corner $corners $build/eco_route_$label.spef
   unset_case_analysis [get_ports {test_mode scan_en}]
   set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
