@@ -6,7 +6,8 @@ joins them to the fabric, and a PLL of its own, so you need give it only a 100 M
 resets, its AXI4-Lite and stream connections, a test port and bumps on its M9 power straps. Columns
 share nothing, so each of the sixteen gets its own. The design is described in the Mealworm-TMT
 specification and the behaviour at every port in the Mealworm-TMT interface specification. Figures
-marked column-r14 are those of that run and will change with the next one.
+marked make-signoff-r5 come from the ``make signoff`` run of release 1.0 and will change with the
+next build.
 
 Outline and pins
 ----------------
@@ -125,9 +126,10 @@ Power
 
 The column is fed from bumps that land on its M9 straps. VDD and VSS reach every tile and the
 top-level cells, and VDDA reaches only the PLL, which shares VSS with the core. The core grid stops
-at the PLL ring. Inside the ring the PLL has M9 straps of its own for VDDA and VSS, and its VSS
-straps are joined across the ring to a core VSS band below them. In column-r14 these are one VDDA
-strap at x = 55.89 um and one VSS strap at x = 37.89 um.
+at the PLL ring. Over the PLL, M9 carries a VDDA band of three straps 3 um apart at x = 34.89 to
+40.89 um, with one bump of its own, and two VSS bands of three straps at x = 16.89 to 22.89 um and
+52.89 to 58.89 um, each with two bumps. The PLL's VSS straps are also joined across the ring to the
+core VSS bands below them.
 
 .. list-table::
    :header-rows: 1
@@ -154,28 +156,29 @@ bumps at every bump position of that list. The power grid stage writes the list
    :widths: 10 30 16 22 22
 
    * - Rail
-     - Bumps (column-r14)
+     - Bumps (make-signoff-r5)
      - Power
      - Current at 0.63 V
      - Per bump
    * - VDD
-     - 140 on eight bands (16 on each of the two bands below the ring, 18 on the others)
-     - 585.8 mW
+     - 134 on eight bands (16 on each of the two bands below the ring, 18 on the others)
+     - 585.7 mW
      - 0.93 A
-     - 6.6 mA
+     - 6.9 mA
    * - VSS
-     - 122 on seven bands, and 2 on the PLL's VSS strap
-     - 589.8 mW
+     - 126 on seven core bands (16 on each of the two below the ring, 18 on the others), and 2 on
+       each of the PLL's two VSS bands
+     - 589.7 mW
      - 0.94 A
-     - 7.6 mA
+     - 7.4 mA
    * - VDDA
-     - 1, at (55.89, 589.04) um over the PLL's VDDA strap
+     - 1, at (37.89, 589.04) um over the PLL's VDDA band
      - 4.0 mW
      - 6.3 mA
      - 6.3 mA
 
-The power is that of the column-r14 sign-off on the workload run at TT and 1.0 GHz, 589.78 mW in
-all, with each tile counted at the 72.27 mW of its own run and the PLL at the datasheet's 4 mW. The
+The power is that of the make-signoff-r5 sign-off on the workload run at TT and 1.0 GHz, 589.67 mW
+in all, with each tile counted at the 72.27 mW of its own run and the PLL at the datasheet's 4 mW. The
 currents are that power divided by the slow corner's 0.63 V, which bounds them from above. The drop
 analysis applies the same power at 0.70 V and so draws about 10% less current.
 
@@ -189,31 +192,31 @@ their drop separately.
    :widths: 16 21 21 21 21
 
    * - Rail
-     - Tile (tile-r13)
-     - Column (column-r14)
+     - Tile
+     - Column
      - Sum
      - Limit
    * - VDD
-     - 3.32 mV
-     - 6.99 mV
-     - 10.31 mV
+     - 2.04 mV
+     - 6.98 mV
+     - 9.02 mV
      - 12.6 mV
    * - VSS
-     - 3.37 mV
+     - 2.00 mV
      - 7.69 mV
-     - 11.06 mV
+     - 9.69 mV
      - 12.6 mV
    * - VDDA
      -
-     - 9.43 mV
-     - 9.43 mV
+     - 0.48 mV
+     - 0.48 mV
      - 12.6 mV
 
-The sign-off judges each level's share as a percentage of 0.70 V, the supply of its analysis.
-Against 0.63 V the tile's drops are 0.17 mV (VDD) and 0.22 mV (VSS) over its 3.15 mV share, and
-the column's VDDA drop leaves 0.02 mV of its 9.45 mV. The sums, which ``make check-ir`` judges
-against 12.6 mV, are within the limit. Note that the VDDA bump must sit exactly where the list puts
-it.
+The figures are those of make-signoff-r5. The sign-off judges each level's share as a percentage
+of 0.70 V, the supply of its analysis (tile 0.29%, column 1.10% at most), and ``make check-ir``
+judges the sums against 12.6 mV. Every share and every sum is within its limit. The VDDA bump
+feeds the PLL's M8 pins through the via stack under its own band, which is why its drop is small.
+It must sit exactly where the list puts it.
 
 Clocks
 ------
@@ -313,7 +316,7 @@ top level.
    :header-rows: 1
    :widths: 30 20 20 30
 
-   * - Chains (column-r14)
+   * - Chains (make-signoff-r5)
      - Flip-flops
      - Lockup latches
      - At ``scan_out``
@@ -388,8 +391,8 @@ Where a view is only an approximation
   delay from the PLL pin, so that their times count from the edge at ``core_clk_out``. They cannot
   show ``axil_clk``, which the clock gate divides from the core clock, or the scan clock
   multiplexer at the PLL output. They cover the functional mode only.
-* Each output's model arc holds only its latest clock-to-output delay, which can be up to 147 ps
-  later than its earliest (``s_axil_bvalid`` at SS). A hold check at the chip top on the models is
+* Each output's model arc holds only its latest clock-to-output delay, which can be up to 101 ps
+  later than its earliest (``m_axis_tvalid`` at SS in make-signoff-r5). A hold check at the chip top on the models is
   therefore optimistic. Take the earliest output times from flat timing or from the interface
   specification's budgets, which give every output a minimum delay of 0.
 * The models carry no on-chip variation. The sign-off applies 5% to every cell and wire.
@@ -404,20 +407,21 @@ Where a view is only an approximation
 
 ``make handoff-check`` reads the views back in fresh sessions: the manifest against the folder, the
 abstract, and each model's port figures against flat timing of the column at the same corner. In
-column-r14 every judged figure agreed within 0.5 ps, against a tolerance of 5 ps.
+make-signoff-r5 all 69 judged figures agreed within 0.6 ps, against a tolerance of 5 ps, and the
+21 earliest output times are reported as the known difference above.
 
 Estimates
 ~~~~~~~~~
 
 These figures rest on the typical-only SRAM model or on an abstract, and are estimates:
 
-* the tile's setup and hold on paths to and from the SRAMs (the worst setup path of tile-r13 ends
-  at an SRAM data input and the worst hold path at an SRAM enable), and the bank read of about
-  465 ps,
-* the column's own slack (+14.1 ps setup at SS, +9.2 ps hold at FF in column-r14), timed on the
-  tile's Liberty, while flat timing of both levels removes the tile's abstract but keeps the SRAM
-  model,
-* the power (72.27 mW a tile, 62.6 mW of it in the SRAMs, 589.78 mW a column) and the currents
+* the tile's setup and hold on paths to and from the SRAMs, and the bank read of about 465 ps
+  (the tile's worst paths in make-signoff-r5 do not touch an SRAM: setup +101.5 ps at SS from
+  ``out_ready`` into the drain, hold +13.0 ps at FF on a scan input),
+* the column's own slack (+30.9 ps setup at SS, +7.1 ps hold at FF in ``shift`` in
+  make-signoff-r5), timed on the tile's Liberty, while flat timing of both levels removes the
+  tile's abstract but keeps the SRAM model,
+* the power (72.27 mW a tile, 62.6 mW of it in the SRAMs, 589.67 mW a column) and the currents
   above,
 * the column's drop, for which each tile's current enters its M6 pins along its centre line and the
   PLL's 4 mW is a load at its pins,
@@ -429,17 +433,14 @@ Known weaknesses
 * A relock waits for the ingress packet under way to end. Arm every tile to which you send fills
   before you write PLL_CFG. ``ref_rst_n`` clears the in-packet flags, so reset the stream
   partners with it.
-* Clock skew across both levels in column-r14 is 66.1 ps at SS, within 100 ps, but 108.1 ps at FF,
-  where it is not judged. The LVT taps and the tiles' LVT trees speed up more than the SLVT trunk.
-* In column-r14 the flat timing check fails in ``shift`` on the first stages of the two lock
-  synchronizers, which have no timed path because the PLL's lock output has no arc. Every path of
-  both levels meets.
-* The drc report of column-r14 holds one M2.S.2 and one M2.S.6 marker at (148.135, 3.870) um in
-  the south channel, beside an ECO hold buffer. The check passed without counting them, and the
-  shapes have not been looked at.
-* The tile's clock tree step leaves the old net of a buffered output port with the port's name,
-  and the ECO stage renames it (``out_valid_internal``).
-* With Verilator's random initial state, a tile assertion fires at the first core clock edge,
-  before the asynchronous clear of the reset copies.
-* ``make signoff`` has not yet run from a clean checkout on the scripts of column-r14. The column
-  has passed its full sign-off run by hand.
+* ``core_clk_out`` runs 20.3 ps at SS and 56.8 ps at FF after the mean clock arrival at the
+  AXI4-Lite port registers (make-signoff-r5), against a tolerance of 10 ps. The clock gate's tap
+  speeds up more from SS to FF than the tiles' wire-heavy clock paths, so the AXI4-Lite
+  registers launch and capture early. Counted from ``core_clk_out``, an AXI4-Lite input then has
+  up to 57 ps less for setup and an output up to 57 ps less for hold at your registers, and each
+  has as much more on the other check. The stream registers are within 8.5 ps of
+  ``core_clk_out`` at both corners.
+* Clock skew across both levels is 67.3 ps at SS, within 100 ps, but 107.2 ps at FF, where it is
+  not judged, for the same reason.
+* The flow's ECO stage routes every net of the column again when it has anything to repair, so
+  a small repair costs a full detailed route.

@@ -787,8 +787,10 @@ column-r13):
      - 1.00%
 
 The PLL has its own M9 grid over it: a band of three VDDA straps 3 um apart over its middle,
-under the VDDA bump, between two VSS straps in line with the outer straps of a core VSS band
-and joined to them across the ring. The VSS straps over the PLL get no bump of their own. The
+under the VDDA bump, between two bands of three VSS straps 18 um either side of it, joined
+across the ring to the core VSS bands and fed by two bumps each. Without bumps of their own
+(make-signoff-r3) the PLL's VSS pins dropped 18.2 mV through the ring, and with them 7.69 mV is
+the column's worst VSS drop, at a tile. The
 PLL's VDDA pins run its whole 60 um width on M8, and the drop analysis draws its 4 mW at the
 middle of the middle pin, so the distance along that pin from the nearest VDDA strap sets the
 drop. With one VDDA strap 15 um east of the middle (column-r14) VDDA dropped 9.43 mV. With the

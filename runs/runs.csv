@@ -51,3 +51,5 @@ make-signoff-r3,2825343,column,global route,40.6,0.0,14.1,0,,2098.0,14567,,4.6
 make-signoff-r3,2825343,column,ECO stage routed and extracted,55.0,0.0,5.5,0,0,2102.9,14619,,4.6
 tile-r14,4fd3141,tile,ECO stage routed and extracted,101.8,0.0,13.0,0,0,3468.7,25144,56.5,1.7
 column-r15,4fd3141,column,ECO stage routed and extracted,31.2,0.0,7.0,0,0,2118.4,14733,,3.7
+make-signoff-r4,5b94d37,tile,ECO stage routed and extracted,101.8,0.0,13.0,0,0,3468.7,25144,56.5,1.7
+make-signoff-r4,5b94d37,column,ECO stage routed and extracted,30.9,0.0,7.1,0,0,2119.6,14743,,3.7
