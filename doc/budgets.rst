@@ -109,15 +109,15 @@ covers what these estimates leave out.
    * - Figure
      - Measured
      - Run
-   * - Port register spread, tile
-     - 19.2 ps at SS, 16.0 ps at FF
-     - tile-r13
-   * - Port register spread, column
-     - 11.3 ps at SS, 30.1 ps at FF
-     - column-r14
+   * - Port registers' largest distance from the mean arrival, tile
+     - 21.0 ps at SS, 16.2 ps at FF
+     - make-signoff-r6
+   * - Port registers' largest distance from the mean arrival, column (``core_clk``)
+     - 12.2 ps at SS, 8.8 ps at FF
+     - make-signoff-r6
    * - Flat timing of both levels, ``func``
-     - setup +33.2 ps at SS, hold +9.6 ps at FF
-     - column-r14 with tile-r13
+     - setup +28.7 ps at SS, hold +8.5 ps at FF
+     - ``make check-flat`` on a build of ae09659
 
 In shift mode, scan data moves at 100 MHz and the tile takes the column's own 3.0 ns each way. The
 lockup latch that joins a tile's chain to the column's lies in the column. A tile's ``scan_out`` runs

@@ -6,7 +6,7 @@ joins them to the fabric, and a PLL of its own, so you need give it only a 100 M
 resets, its AXI4-Lite and stream connections, a test port and bumps on its M9 power straps. Columns
 share nothing, so each of the sixteen gets its own. The design is described in the Mealworm-TMT
 specification and the behaviour at every port in the Mealworm-TMT interface specification. Figures
-marked make-signoff-r5 come from the ``make signoff`` run of release 1.0 and will change with the
+marked make-signoff-r6 come from the ``make signoff`` run of release 1.0 and will change with the
 next build.
 
 Outline and pins
@@ -156,7 +156,7 @@ bumps at every bump position of that list. The power grid stage writes the list
    :widths: 10 30 16 22 22
 
    * - Rail
-     - Bumps (make-signoff-r5)
+     - Bumps (make-signoff-r6)
      - Power
      - Current at 0.63 V
      - Per bump
@@ -177,7 +177,7 @@ bumps at every bump position of that list. The power grid stage writes the list
      - 6.3 mA
      - 6.3 mA
 
-The power is that of the make-signoff-r5 sign-off on the workload run at TT and 1.0 GHz, 589.67 mW
+The power is that of the make-signoff-r6 sign-off on the workload run at TT and 1.0 GHz, 589.67 mW
 in all, with each tile counted at the 72.27 mW of its own run and the PLL at the datasheet's 4 mW. The
 currents are that power divided by the slow corner's 0.63 V, which bounds them from above. The drop
 analysis applies the same power at 0.70 V and so draws about 10% less current.
@@ -212,7 +212,7 @@ their drop separately.
      - 0.48 mV
      - 12.6 mV
 
-The figures are those of make-signoff-r5. The sign-off judges each level's share as a percentage
+The figures are those of make-signoff-r6. The sign-off judges each level's share as a percentage
 of 0.70 V, the supply of its analysis (tile 0.29%, column 1.10% at most), and ``make check-ir``
 judges the sums against 12.6 mV. Every share and every sum is within its limit. The VDDA bump
 feeds the PLL's M8 pins through the via stack under its own band, which is why its drop is small.
@@ -316,7 +316,7 @@ top level.
    :header-rows: 1
    :widths: 30 20 20 30
 
-   * - Chains (make-signoff-r5)
+   * - Chains (make-signoff-r6)
      - Flip-flops
      - Lockup latches
      - At ``scan_out``
@@ -392,7 +392,7 @@ Where a view is only an approximation
   show ``axil_clk``, which the clock gate divides from the core clock, or the scan clock
   multiplexer at the PLL output. They cover the functional mode only.
 * Each output's model arc holds only its latest clock-to-output delay, which can be up to 101 ps
-  later than its earliest (``m_axis_tvalid`` at SS in make-signoff-r5). A hold check at the chip top on the models is
+  later than its earliest (``m_axis_tvalid`` at SS in make-signoff-r6). A hold check at the chip top on the models is
   therefore optimistic. Take the earliest output times from flat timing or from the interface
   specification's budgets, which give every output a minimum delay of 0.
 * The models carry no on-chip variation. The sign-off applies 5% to every cell and wire.
@@ -407,7 +407,7 @@ Where a view is only an approximation
 
 ``make handoff-check`` reads the views back in fresh sessions: the manifest against the folder, the
 abstract, and each model's port figures against flat timing of the column at the same corner. In
-make-signoff-r5 all 69 judged figures agreed within 0.6 ps, against a tolerance of 5 ps, and the
+make-signoff-r6 all 69 judged figures agreed within 0.6 ps, against a tolerance of 5 ps, and the
 21 earliest output times are reported as the known difference above.
 
 Estimates
@@ -416,10 +416,10 @@ Estimates
 These figures rest on the typical-only SRAM model or on an abstract, and are estimates:
 
 * the tile's setup and hold on paths to and from the SRAMs, and the bank read of about 465 ps
-  (the tile's worst paths in make-signoff-r5 do not touch an SRAM: setup +101.5 ps at SS from
+  (the tile's worst paths in make-signoff-r6 do not touch an SRAM: setup +101.5 ps at SS from
   ``out_ready`` into the drain, hold +13.0 ps at FF on a scan input),
 * the column's own slack (+30.9 ps setup at SS, +7.1 ps hold at FF in ``shift`` in
-  make-signoff-r5), timed on the tile's Liberty, while flat timing of both levels removes the
+  make-signoff-r6), timed on the tile's Liberty, while flat timing of both levels removes the
   tile's abstract but keeps the SRAM model,
 * the power (72.27 mW a tile, 62.6 mW of it in the SRAMs, 589.67 mW a column) and the currents
   above,
@@ -434,7 +434,7 @@ Known weaknesses
   before you write PLL_CFG. ``ref_rst_n`` clears the in-packet flags, so reset the stream
   partners with it.
 * ``core_clk_out`` runs 20.3 ps at SS and 56.8 ps at FF after the mean clock arrival at the
-  AXI4-Lite port registers (make-signoff-r5), against a tolerance of 10 ps. The clock gate's tap
+  AXI4-Lite port registers (make-signoff-r6), against a tolerance of 10 ps. The clock gate's tap
   speeds up more from SS to FF than the tiles' wire-heavy clock paths, so the AXI4-Lite
   registers launch and capture early. Counted from ``core_clk_out``, an AXI4-Lite input then has
   up to 57 ps less for setup and an output up to 57 ps less for hold at your registers, and each

@@ -53,3 +53,5 @@ tile-r14,4fd3141,tile,ECO stage routed and extracted,101.8,0.0,13.0,0,0,3468.7,2
 column-r15,4fd3141,column,ECO stage routed and extracted,31.2,0.0,7.0,0,0,2118.4,14733,,3.7
 make-signoff-r4,5b94d37,tile,ECO stage routed and extracted,101.8,0.0,13.0,0,0,3468.7,25144,56.5,1.7
 make-signoff-r4,5b94d37,column,ECO stage routed and extracted,30.9,0.0,7.1,0,0,2119.6,14743,,3.7
+make-signoff-r6,7f680f3,tile,ECO stage routed and extracted,101.8,0.0,13.0,0,0,3468.7,25144,56.5,1.7
+make-signoff-r6,7f680f3,column,ECO stage routed and extracted,30.9,0.0,7.1,0,0,2119.6,14743,,3.7

@@ -1,0 +1,106 @@
+Release 1.0: commit 7f680f3, not signed off
+===========================================
+
+Release 1.0 is commit 7f680f3. The commits after it change documents and run records only. One ``make
+signoff`` ran on a fresh clone of 7f680f3 (make-signoff-r6), with ``build/`` linked to an empty cache folder, from
+02:38 UTC on 2026-12-23; it was stopped at about 08:30 UTC, at hand-in, while the project's own checks ran, on a machine of 15 cores (tile 4 threads, column 6, sign-off runs 4 and 8). It
+built both levels to GDS, the tile's views, the hand-off folder and its read-back, ran the sign-off command at both
+levels and then the project's own checks.
+
+Verdict
+-------
+
+Both levels gave SIGNOFF PASS in this one run: ``SIGNOFF PASS tile: 29 passed`` and ``SIGNOFF PASS column: 31
+passed``. The column's routing group passed, where make-signoff-r4 had failed it on the patches that the route
+session's extraction dropped. The drc group's 353 windows held no M2.S.2 or M2.S.6 marker.
+
+The project's own checks had not ended at hand-in: ``scan-shift-final`` gave SCAN PASS, and the others have no result
+from this run. make-signoff-r4 (5b94d37, before the extraction session) and a build of ae09659 in the development checkout passed every
+project check except the clock check, which fails on the forwarded clock (``core_clk_out`` +20.3 ps at SS and
++56.8 ps at FF from the mean arrival at the AXI4-Lite port registers, against 10 ps). The design is therefore not
+signed off, and the release is made with that item in signoff/pending.
+
+Result lines
+------------
+
+The run had written no result file when it was stopped; its step lines, from the .line files in build/signoff/logs::
+
+   tile-build pass
+   signoff-tile pass SIGNOFF PASS tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   column-build pass
+   handoff pass
+   handoff-check pass CHECK PASS handoff: manifest, abstract, and every model figure within 5.0 ps of flat timing at SS, TT, FF
+   signoff-column pass SIGNOFF PASS column: 31 passed; not applicable: frozen, antenna, faults
+   scan-shift-final pass SCAN PASS
+
+Release runs
+------------
+
+After ``tile-build`` had ended, ``signoff run signoff/tile.toml --release -j 4 --out build/release/tile`` ran on the
+same build, beside the make run's own sign-off of the tile. After ``handoff-check`` had ended, ``signoff run
+signoff/column.toml --release -j 6 --out build/release/column`` ran beside the make run's sign-off of the column.
+Their verdict lines::
+
+   tile: SIGNOFF PASS tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   column: not ended at hand-in; 27 groups had passed, none had failed
+
+Hand-off manifest
+-----------------
+
+build/handoff/MANIFEST.tsv of the run, as ``make handoff`` wrote it (file, kind, corner or mode, run, commit; the file's SHA-256 is left out here)::
+
+   file  kind  corner_or_mode  run  commit
+   column/tmt_column.gds  layout  -  7f680f3  7f680f3
+   column/tmt_column.lef  abstract  -  7f680f3  7f680f3
+   column/tmt_column.v  netlist  -  7f680f3  7f680f3
+   column/tmt_column_FF.spef  parasitics  FF  7f680f3  7f680f3
+   column/tmt_column_SS.spef  parasitics  SS  7f680f3  7f680f3
+   column/tmt_column_TT.spef  parasitics  TT  7f680f3  7f680f3
+   column/tmt_column_ff.lib  timing  FF  7f680f3  7f680f3
+   column/tmt_column_func.sdc  constraints  func  7f680f3  7f680f3
+   column/tmt_column_phys.v  physical netlist  -  7f680f3  7f680f3
+   column/tmt_column_shift.sdc  constraints  shift  7f680f3  7f680f3
+   column/tmt_column_ss.lib  timing  SS  7f680f3  7f680f3
+   column/tmt_column_tt.lib  timing  TT  7f680f3  7f680f3
+   pll/tmt_pll.lef  abstract  -  7f680f3  7f680f3
+   pll/tmt_pll_ff.lib  timing  FF  7f680f3  7f680f3
+   pll/tmt_pll_model.sv  model  -  7f680f3  7f680f3
+   pll/tmt_pll_ss.lib  timing  SS  7f680f3  7f680f3
+   pll/tmt_pll_tt.lib  timing  TT  7f680f3  7f680f3
+   tile/tmt_tile.gds  layout  -  7f680f3  7f680f3
+   tile/tmt_tile.lef  abstract  -  7f680f3  7f680f3
+   tile/tmt_tile.v  netlist  -  7f680f3  7f680f3
+   tile/tmt_tile_ff.lib  timing  FF  7f680f3  7f680f3
+   tile/tmt_tile_ss.lib  timing  SS  7f680f3  7f680f3
+   tile/tmt_tile_tt.lib  timing  TT  7f680f3  7f680f3
+
+The read-back (``make handoff-check``) loaded the abstract LEF and each Liberty model in fresh sessions, compared the
+models' port timing with flat timing at the same corner, and compared the manifest with the folder.
+
+What was not run
+----------------
+
+- The design is not signed off: the clock check fails on the forwarded clock, which is listed in signoff/pending
+  with its figures and cause, and ``make signoff`` therefore ends in a failure.
+- The hand-off's chip-top SDC files were parsed back only; no chip top applied them.
+- No chip-level run: the column was not placed beside other columns, and its abutment and mirroring rules in the
+  integration notes rest on the outline and the pin plan, not on a run.
+- The SRAM has only a typical timing view and a stated power; figures that rest on it are estimates.
+- The drc group samples windows of the column as the sign-off draws them; it did not check every window.
+- The project's own checks after ``scan-shift-final``, and the column's release run: stopped at hand-in.
+- ``make check-faults`` and ``make scan-faults`` (each check on a bad input) are not part of ``make signoff`` and were
+  not run on this build; their records are from earlier builds (runs/checks.rst).
+
+New user's walk-through
+-----------------------
+
+A clone of 7f680f3 with an empty ``build/`` was taken through the commands that the README names, in the order that
+it gives them:
+
+- The README's tool list names rumur, which this machine lacked: ``make model`` stopped with ``model: rumur not
+  found (Debian package rumur)`` until ``apt-get install rumur``, as the README says, had run. Both models then
+  passed (``set_ownership passed, 1444 states``; ``bank_pipeline passed, 1945 states``).
+- ``make test`` with an empty ``HOME``: ``test: every part passed``, in about 20 minutes.
+- ``make bench``: ``bench: ... 0 failed``, all ten runs passing, the workload at 982 per mille.
+- ``make bench-random``: seeds 1, 2 and 3, thirty runs, ``bench-random: 0 failed``.
+- ``make signoff``: this run, with ``make handoff`` and ``make handoff-check`` inside it.

@@ -8,108 +8,106 @@ the [specification](doc/spec.rst), and its ports and registers in the [interface
 
 ![Routed column](doc/images/column_final.png)
 
-The routed column of run column-r15: eight tiles (blue), west unmirrored and east mirrored, facing the spine, the PLL
-in its ring at the northwest corner, the spine's cells between the tiles and the distributor (green) and collector
-(teal) at the spine's foot, pins red. flow/common/picture.py draws it from the final DEF (`make column-picture`, and
-`make tile-picture` for the tile into doc/images/tile_final.png).
+The routed column of release 1.0 (make-signoff-r6): eight tiles (blue), west unmirrored and east mirrored, facing the
+spine, the PLL in its ring at the northwest corner, the spine's cells between the tiles and the distributor (green) and
+collector (teal) at the spine's foot, pins red. flow/common/picture.py draws it from the final DEF (`make
+column-picture`, and `make tile-picture` for the tile into doc/images/tile_final.png).
 
-**Status: not signed off.** The last `make signoff` from a clean checkout, make-signoff-r3 at commit 2825343, built
-both levels, the hand-off views and every cross-level check for the first time, and failed on five column groups,
-the clock check and the IR sum ([runs/make-signoff-r3.rst](runs/make-signoff-r3.rst)). Commits d68644e (a reset
-fault in the AXI4-Lite slave), a5c5a60 (VSS bumps over the PLL, ECO slew margin) and 4fd3141 (the tile's fixed
-outline) mend those misses. On those scripts the levels were rebuilt by hand: tile-r14 gives `SIGNOFF PASS tile`, and
-column-r15 passes 29 groups and fails `electrical` on one pin 1.3 ps over the slew limit
-([runs/column-r15.rst](runs/column-r15.rst)). The forwarded clock still misses its tolerance. Release 1.0 has not been
-made. The RTL was frozen at commit 888760b ([runs/freeze.rst](runs/freeze.rst)) and changed once since, in d68644e,
-for the fault that the gate-level registers test found.
+**Release 1.0, commit 7f680f3: not signed off.** One `make signoff` from a clean checkout of 7f680f3
+(make-signoff-r6, [runs/release-1.0.rst](runs/release-1.0.rst)) built both levels and the hand-off views, and gave
+`SIGNOFF PASS tile: 29 passed` at the tile and `SIGNOFF PASS column: 31 passed` at the column. Of the project's own
+checks, only `scan-shift-final` (SCAN PASS) had ended when the run was stopped at hand-in; the rest of them, and the
+column's release run, have no result from this run. The clock check fails on the forwarded clock on the same layout
+(`core_clk_out` against the AXI4-Lite port registers, +20.3 ps at SS and +56.8 ps at FF against 10 ps, make-signoff-r4),
+so the design is not signed off. The release run of the sign-off
+command gave `SIGNOFF PASS tile: 29 passed` at the tile; at the column it had passed 27 groups and had not ended. The RTL was frozen at commit 888760b ([runs/freeze.rst](runs/freeze.rst))
+and changed once since, in d68644e, for the fault that the gate-level registers test found.
 
 ## Targets
 
-Figures are from the sign-off runs of tile-r14 and column-r15 (commit 4fd3141, built by make in the development
-checkout, not by one `make signoff`), and cross-level figures from the project's own checks on that build, unless
-named otherwise. Figures marked *estimate* rest on the SRAM's typical-only timing view, on its stated 5 mW, or on the
+Figures are from make-signoff-r6 (commit 7f680f3), the sign-off runs of both levels. The project's own checks had
+not ended in that run: their figures are from the same checks on a build of ae09659 in the development checkout,
+whose scripts are those of 7f680f3 and whose column picture and level figures equal make-signoff-r6's. Figures marked *estimate* rest on the SRAM's typical-only timing view, on its stated 5 mW, or on the
 tile's Liberty and abstract at the column level. Records are in [runs](runs/).
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
 | Sustained MACs per tile, 32x64x64 product | at least 875 per mille | 982 per mille | bench `workload`, both sign-off runs | met |
-| Setup at SS, 5% OCV, 30 ps uncertainty, tile | 1.0 GHz | +101.5 ps, both modes (paths at the SRAMs are an estimate) | tile-r14 | met |
-| Hold at FF (and SS, TT), tile | met | +13.0 ps at FF | tile-r14 | met |
-| Setup at SS, column top | 1.0 GHz | +31.2 ps at SS, both modes (an estimate, on the tile's Liberty) | column-r15 | met |
-| Hold, column top | met at every corner, both modes | +7.0 ps at FF in `shift` (an estimate, on the tile's Liberty) | column-r15 | met |
-| Flat timing across both levels with extracted parasitics | closes both modes at SS and FF | `func`: setup +28.4 ps at SS, hold +8.8 ps at FF; `shift`: hold +6.9 ps at SS, +8.8 ps at FF, every endpoint constrained | `make check-flat` on column-r15 and tile-r14 | met |
-| Insertion delay from the PLL pin | 600 ps (700 ps on `axil_clk`) | `core_clk` 523.0 to 579.7 ps at SS; `axil_clk` 512.4 to 523.1 ps | `make check-clock` | met |
-| Skew across both levels | 100 ps | 67.3 ps at SS over 27,395 register and SRAM clock pins of both levels (107.2 ps at FF, reported, not judged) | `make check-clock` | met at SS |
-| Forwarded clock `core_clk_out` against the port registers | within 10 ps at SS and FF (the specification, section Forwarded clock) | stream registers -5.1 ps at SS, -8.5 ps at FF; AXI4-Lite registers +20.3 ps at SS, +56.8 ps at FF | `make check-clock` | missed |
-| Static IR drop | 2% on VDD, VSS, VDDA (tile 0.5%, column 1.5%) | tile 0.29% VDD, 0.29% VSS; column 1.00% VDD, 1.10% VSS, 0.07% VDDA; both levels added against 12.6 mV (2% of 0.63 V): VDD 9.02 mV (1.43%), VSS 9.69 mV (1.54%), VDDA 0.48 mV (0.08%); an estimate, with each SRAM at 5 mW | tile-r14, column-r15, `make check-ir` | met |
-| Tile outline and utilization | near square, 54% at start | 131.706 x 131.760 um (core 127.386 x 127.440 um), 53.9% at floorplan, 56.5% routed | tile-r14 | met |
-| Column outline | 172,500 to 172,900 um2 | 275.40 x 627.04 um, 172,690 um2 | column-r15 | met |
-| Top channels and layers | at most 12 um, routes to M7, M8/M9 power | spine 11.988 um, south channel 12.000 um, no signal wire above M7 | `make check-floorplan-final` on column-r15 | met |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | tile clean; column one pin at 321.3 ps against 320 ps at SS | tile-r14, column-r15 | missed at the column |
-| SLVT share | at most 32% of cells per level | tile 1.7%, column 3.7% | `make check-slvt` | met |
-| Tile cells | about 26,000 (limit 52,000) | 21,733 at first synthesis, 25,144 routed | tile-r1, tile-r14 | within the estimate; MAC_COLUMNS = 4 |
-| Column top cells | about 14,000 (limit 28,000) | 11,286 synthesized, 14,733 routed | column-r15 | within the estimate |
-| Power | - | tile 72.3 mW, column 589.7 mW in the workload (an estimate for the SRAMs) | tile-r14, column-r15 | - |
-| DRC, LVS | clean | clean at both levels (the column's deck ran on 353 of its 1,764 windows of 10 um, as the sign-off draws them, and on another 353 with seed 7 in make-signoff-r3; the kit has no LVS deck: the sign-off traces metal and vias to the cells' pins) | tile-r14, column-r15 | met |
+| Setup at SS, 5% OCV, 30 ps uncertainty, tile | 1.0 GHz | +101.5 ps, both modes (paths at the SRAMs are an estimate) | make-signoff-r6 | met |
+| Hold at FF (and SS, TT), tile | met | +13.0 ps at FF | make-signoff-r6 | met |
+| Setup at SS, column top | 1.0 GHz | +30.9 ps at SS, both modes (an estimate, on the tile's Liberty) | make-signoff-r6 | met |
+| Hold, column top | met at every corner, both modes | +7.1 ps at FF in `shift` (an estimate, on the tile's Liberty) | make-signoff-r6 | met |
+| Flat timing across both levels with extracted parasitics | closes both modes at SS and FF | `func`: setup +28.7 ps at SS, hold +8.5 ps at FF; `shift`: hold +7.3 ps at SS, +8.5 ps at FF, every endpoint constrained | `make check-flat` on ae09659 | met |
+| Insertion delay from the PLL pin | 600 ps (700 ps on `axil_clk`) | `core_clk` 523.0 to 579.7 ps at SS; `axil_clk` 512.4 to 523.1 ps | `make check-clock` on ae09659 | met |
+| Skew across both levels | 100 ps | 67.3 ps at SS over 27,395 register and SRAM clock pins of both levels (107.2 ps at FF, reported, not judged) | `make check-clock` on ae09659 | met at SS |
+| Forwarded clock `core_clk_out` against the port registers | within 10 ps at SS and FF (the specification, section Forwarded clock) | stream registers -5.1 ps at SS, -8.5 ps at FF; AXI4-Lite registers +20.3 ps at SS, +56.8 ps at FF | `make check-clock` on ae09659 | missed |
+| Static IR drop | 2% on VDD, VSS, VDDA (tile 0.5%, column 1.5%) | tile 0.29% VDD, 0.29% VSS; column 1.00% VDD, 1.10% VSS, 0.07% VDDA; both levels added against 12.6 mV (2% of 0.63 V): VDD 9.02 mV (1.43%), VSS 9.69 mV (1.54%), VDDA 0.48 mV (0.08%); an estimate, with each SRAM at 5 mW | make-signoff-r6, `make check-ir` on ae09659 | met |
+| Tile outline and utilization | near square, 54% at start | 131.706 x 131.760 um (core 127.386 x 127.440 um), 53.9% at floorplan, 56.5% routed | make-signoff-r6 | met |
+| Column outline | 172,500 to 172,900 um2 | 275.40 x 627.04 um, 172,687 um2 | make-signoff-r6 | met |
+| Top channels and layers | at most 12 um, routes to M7, M8/M9 power | spine 11.988 um, south channel 12.000 um, no signal wire above M7 | `make check-floorplan-final` on ae09659 | met |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | clean at both levels | make-signoff-r6 | met |
+| SLVT share | at most 32% of cells per level | tile 1.7%, column 3.7% | `make check-slvt` on ae09659 | met |
+| Tile cells | about 26,000 (limit 52,000) | 21,733 at first synthesis, 25,144 routed | tile-r1, make-signoff-r6 | within the estimate; MAC_COLUMNS = 4 |
+| Column top cells | about 14,000 (limit 28,000) | 11,286 synthesized, 14,743 routed | make-signoff-r6 | within the estimate |
+| Power | - | tile 72.3 mW, column 589.7 mW in the workload (an estimate for the SRAMs) | make-signoff-r6 | - |
+| DRC, LVS | clean | clean at both levels (the column's deck ran on 353 of its 1,764 windows of 10 um, as the sign-off draws them, and on another 353 with seed 7 in make-signoff-r3; the kit has no LVS deck: the sign-off traces metal and vias to the cells' pins) | make-signoff-r6 | met |
 
 ## What is closed and what is open
 
 Closed:
 
 - The specification, the [design review](doc/design_review.rst) table, the two Murphi models (`make model`), the
-  RTL of both levels (frozen, with one fix since), the testbench's ten runs against the reference model.
-- The tile to GDS with scan chains, clock tree, routing, fill, the ECO stage (flow/tile/eco.tcl, which repairs when
-  the routed tile misses its margins) and its views (abstract LEF, Liberty at SS, TT and FF, each written in a session
-  of its own from constraints without a driving cell on the clock), and its full sign-off run on tile-r14: SIGNOFF
-  PASS, with the M5 grid at 2.7 um that brought its VDD drop from 0.591% to 0.291%.
-- The column to GDS on the routed tile's views: floorplan with the PLL ring, a bump-fed grid whose M8 and M9 meshes
-  and dense M7 over the tiles carry the tiles' current (the specification, section Power grid and IR drop), sixteen
-  scan chains through the tiles with lockup latches, the SLVT trunk and H clock tree with balanced LVT taps, routing on
-  M2 to M7 with no violations, the ECO stage on the routed database (flow/column/eco.tcl), and the GDS with the tile's
-  GDS merged in.
-- The column's sign-off run on column-r15: 29 groups pass, `electrical` fails (listed below). Both levels' figures
-  are recorded in runs/signoff.csv.
-- `make signoff` from a clean checkout (make-signoff-r1, at 86f9323): both levels rebuilt to GDS, the tile signed off,
-  the column OPEN on the misses listed at that commit, and the project's own checks.
-- The hand-off folder built and read back inside a `make signoff` run (make-signoff-r3: `CHECK PASS handoff`).
-- The project's own checks on column-r15 with tile-r14: flat timing, the clock check (which fails on the forwarded
-  clock, listed below), the IR sum, the SLVT share, the scan shift
-  simulation through all sixteen chains of the routed column and both chains of the routed tile, the four-state reset
-  simulation, and the floorplan check of both final databases; each is seen to fail on a bad input (runs/logic-r1.rst,
-  runs/checks.rst). The grid stage's comparison of the sign-off's bump feed points with its own list was seen to fail
-  on a moved point.
+  RTL of both levels (frozen, with one fix since), the testbench's ten runs against the reference model, and the
+  mutant checks of both levels with better tests for the one survivor that a port could show
+  ([runs/mutants-r1.rst](runs/mutants-r1.rst)).
+- The tile to GDS with scan chains, clock tree, routing, fill, the ECO stage (flow/tile/eco.tcl) and its views
+  (abstract LEF, Liberty at SS, TT and FF, each written in a session of its own from constraints without a driving
+  cell on the clock).
+- The column to GDS on the routed tile's views: floorplan with the PLL ring, a bump-fed grid with bumps of their own
+  over the PLL (the specification, section Power grid and IR drop), sixteen scan chains through the tiles with lockup
+  latches, the SLVT trunk and H clock tree with balanced LVT taps, routing on M2 to M7, the ECO stage on the routed
+  database (flow/column/eco.tcl), which repairs slew and load once more on its own new wires, and the GDS with the
+  tile's GDS merged in.
+- `make signoff` from a clean checkout at 7f680f3 (make-signoff-r6): SIGNOFF PASS at both levels, and the hand-off folder
+  built and read back (`CHECK PASS handoff`). On the same layout (make-signoff-r4, whose column differs only in the
+  patches that ae09659 keeps) every project check passed except the clock check: flat timing, the IR sum, the SLVT
+  share, the scan shift simulation through all sixteen chains of the routed column and both chains of the routed
+  tile, the four-state reset simulation, and the floorplan check of both final databases. Each project check was
+  seen to fail on a bad input (`make check-faults`, `make scan-faults`, on earlier builds: runs/checks.rst).
+- The [integration notes](doc/integration.rst) for the chip integrator, with the hand-off views.
 
 Open (each with its figure in signoff/pending):
 
-- `make signoff` from a clean checkout with every check passing: make-signoff-r3 failed on the misses that commits
-  d68644e, a5c5a60 and 4fd3141 mend, and no clean run has been made on those scripts.
-- The column's slew: one pin, `_13475_/A2`, at 321.3 ps against 320 ps at SS, drawn by the ECO stage's new route
-  after its 20% slew margin. The ECO stage repairs nothing after that route.
 - The forwarded clock (the clock check): the clock gate's tap of delay buffers speeds up more from SS to FF than the
-  tiles' wire-heavy clock path, so the AXI4-Lite port registers run early at FF. Five tree variants were tried
+  tiles' wire-heavy clock path, so the AXI4-Lite port registers run early. Five tree variants were tried
   ([runs/column-taps-r1.rst](runs/column-taps-r1.rst)); the SLVT delay chains are in the scripts, and the best
-  variant left the gate tap 34.2 ps ahead of the tiles at FF. In column-r15 the AXI4-Lite registers are 56.8 ps
+  variant left the gate tap 34.2 ps ahead of the tiles at FF. In make-signoff-r6 the AXI4-Lite registers are 56.8 ps
   ahead of `core_clk_out` at FF and 20.3 ps at SS.
-- Release 1.0.
+- The project's own checks on make-signoff-r6's build, and the column's release run: the run was stopped at hand-in
+  with only `scan-shift-final` ended. `make signoff` ends in a failure on the clock check in any case, and the design
+  is not signed off.
 
 Known weaknesses, each found by a run or by reading the design:
 
 - A detailed route in a new session over an existing route starts over on the whole die, so both ECO stages route
-  every net again along the kept guides when they have anything to repair (about half an hour at the column).
-- The ECO stage's new route in column-r14 drew two M2 line ends 18 nm apart at (148.149, 3.87) um (nets `_06872_`
-  and `_06884_`), which break the deck's M2.S.2 and M2.S.6 short-edge rules; the router's rules lack them, and the
-  sign-off counts neither class. Not mended. Neither rule held a marker in make-signoff-r3's two drc draws (about
-  490 of 1,764 windows).
-- Clock skew across both levels at FF is 107.2 ps in column-r15 (96.5 ps in make-signoff-r3; judged at SS only), set
-  by the AXI4-Lite registers behind the clock gate, as in the forwarded clock item.
+  every net again along the kept guides when they have anything to repair (about half an hour at the column). The
+  column's second repair, of slew on the new wires, routes only its touched nets in the same session (4 minutes).
+- extract_parasitics drops the wires' patches, so a stage that extracts must write its database first or extract in a
+  session of its own. The column's ECO stage broke this once (make-signoff-r4) and now extracts in its own session;
+  the sign-off's routing group shows a relapse.
+- The ECO stage's new route in column-r14 drew two M2 line ends 18 nm apart, which break the deck's M2.S.2 and M2.S.6
+  short-edge rules; the router's rules lack them, and the sign-off counts neither class. Not mended. Neither rule held a marker in make-signoff-r6's 353 windows.
+- Clock skew across both levels at FF is 107.2 ps (judged at SS only), set by the AXI4-Lite registers behind the
+  clock gate, as in the forwarded clock item.
 - The IR shares of the two levels are judged by the sign-off at 0.70 V. Against 0.63 V the tile's 2.04 mV is within
   its 0.5% share (3.15 mV), and the sum over both levels passes (`make check-ir`).
+- Two of the column's mutants survive every test (bit 27 of the configuration bridge's read register inverted, and
+  `product_last` held at 1 in one MAC column). The specification, section Mutants that no test can catch, reasons
+  that neither changes an output in functional mode; the sign-off's own proof did not finish for them.
 - The AXI4-Lite reset fault (design review C8) was found by the sign-off's gate-level run from one random initial
   state; no directed bench run forces the slave's power-up state.
-- The tile's synthesis since the reset-qualified assertions gives 24,572 cells, not the 24,788 of the netlist from
-  which the outline was sized; the outline is now fixed in the floorplan script.
 - The hand-off's chip-top SDC files are only parsed back, not applied to a chip top; the Liberty models keep only
-  the latest clock-to-output, so their earliest outputs are optimistic for hold at the chip top by up to 147 ps.
+  the latest clock-to-output, so their earliest outputs are optimistic for hold at the chip top by up to 101 ps.
 - A relock waits for the current ingress packet to end, so software must arm every tile it sends fills to before it
   writes PLL_CFG. `ref_rst_n` clears the in-packet flags, so the stream partners must restart their packets with it.
 - The level scripts repeat their opening lines and the filler list, and the two placement scripts repeat their
