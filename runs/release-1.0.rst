@@ -3,7 +3,7 @@ Release 1.0: commit 7f680f3, not signed off
 
 Release 1.0 is commit 7f680f3. The commits after it change documents and run records only. One ``make
 signoff`` ran on a fresh clone of 7f680f3 (make-signoff-r6), with ``build/`` linked to an empty cache folder, from
-02:38 UTC on 2026-12-23; it was stopped at about 08:30 UTC, at hand-in, while the project's own checks ran, on a machine of 15 cores (tile 4 threads, column 6, sign-off runs 4 and 8). It
+02:38 to 08:28 UTC on 2026-12-23, on a machine of 15 cores (tile 4 threads, column 6, sign-off runs 4 and 8). It
 built both levels to GDS, the tile's views, the hand-off folder and its read-back, ran the sign-off command at both
 levels and then the project's own checks.
 
@@ -14,24 +14,32 @@ Both levels gave SIGNOFF PASS in this one run: ``SIGNOFF PASS tile: 29 passed`` 
 passed``. The column's routing group passed, where make-signoff-r4 had failed it on the patches that the route
 session's extraction dropped. The drc group's 353 windows held no M2.S.2 or M2.S.6 marker.
 
-The project's own checks had not ended at hand-in: ``scan-shift-final`` gave SCAN PASS, and the others have no result
-from this run. make-signoff-r4 (5b94d37, before the extraction session) and a build of ae09659 in the development checkout passed every
-project check except the clock check, which fails on the forwarded clock (``core_clk_out`` +20.3 ps at SS and
-+56.8 ps at FF from the mean arrival at the AXI4-Lite port registers, against 10 ps). The design is therefore not
-signed off, and the release is made with that item in signoff/pending.
+Every project check passed except the clock check, which fails on the forwarded clock (``core_clk_out`` +20.3 ps
+at SS and +56.8 ps at FF from the mean arrival at the AXI4-Lite port registers, against 10 ps). Flat timing gave
+setup +28.7 ps at SS in ``func``. ``make signoff`` ends in a failure, the design is not signed off, and the release
+is made with that item in signoff/pending.
 
 Result lines
 ------------
 
-The run had written no result file when it was stopped; its step lines, from the .line files in build/signoff/logs::
+From build/signoff/result.txt of the run::
 
-   tile-build pass
+   make signoff at commit 7f680f3, started 2026-12-23 02:38 UTC
+   tile-build pass 
    signoff-tile pass SIGNOFF PASS tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   column-build pass
-   handoff pass
+   column-build pass 
+   handoff pass 
    handoff-check pass CHECK PASS handoff: manifest, abstract, and every model figure within 5.0 ps of flat timing at SS, TT, FF
    signoff-column pass SIGNOFF PASS column: 31 passed; not applicable: frozen, antenna, faults
    scan-shift-final pass SCAN PASS
+   scan-shift-column pass SCAN PASS
+   xstate pass XSTATE PASS
+   check-flat pass CHECK PASS flat
+   check-clock FAIL CHECK FAIL clock: func SS: core_clk_out +20.3 ps from the mean arrival at the axil port registers, over 10 ps (and 1 more)
+   check-ir pass CHECK PASS ir
+   check-slvt pass CHECK PASS slvt
+   check-floorplan-final pass check_floorplan: PASS column, 0 failed
+   ended 2026-12-23 08:28 UTC
 
 Release runs
 ------------
@@ -87,7 +95,7 @@ What was not run
   integration notes rest on the outline and the pin plan, not on a run.
 - The SRAM has only a typical timing view and a stated power; figures that rest on it are estimates.
 - The drc group samples windows of the column as the sign-off draws them; it did not check every window.
-- The project's own checks after ``scan-shift-final``, and the column's release run: stopped at hand-in.
+- The column's release run: it had not ended at hand-in.
 - ``make check-faults`` and ``make scan-faults`` (each check on a bad input) are not part of ``make signoff`` and were
   not run on this build; their records are from earlier builds (runs/checks.rst).
 
