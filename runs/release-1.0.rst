@@ -52,6 +52,44 @@ Their verdict lines::
    tile: SIGNOFF PASS tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    column: not ended at hand-in; 27 groups had passed, none had failed
 
+A stop of the machine's work ended the column's release run before it finished. The build folder survived, and the
+same command ran again on it, with ``-j 8`` and its own folder, from 08:48 to 09:57 UTC on 2026-12-23. Its first
+27 groups gave the same verdicts as in the run that was cut off, and its drc group ran the deck on 353 of the die's
+1764 windows::
+
+   column: SIGNOFF PASS column: 31 passed; not applicable: frozen, antenna, faults
+
+Checks on bad inputs
+--------------------
+
+``make check-faults`` and ``make scan-faults`` are not part of ``make signoff``. They ran on the same build after
+make-signoff-r6, from 08:48 UTC on 2026-12-23, beside the column's release run. Each plants a fault in a copy of
+a final view and passes only when the check then fails with the expected cause. Their result lines::
+
+   CHECK FAIL flat: func SS: 9859 unannotated drivers in report_parasitic_annotation _10285_/Y _10289_/Y _10290_/Y _10291_/Y _10292_/Y (and 2 more)
+   check-faults: flat rejected a cut column SPEF
+   CHECK FAIL flat: shift SS: 2 unconstrained endpoints or unclocked registers u_axil_slave.u_lock_sync.first_stage_reg/D u_pll_control.u_lock_sync.first_stage_reg/D
+   check-faults: flat rejected shift constraints without a bound on lock
+   CHECK FAIL clock: func SS: core_clk insertion 1281.9 ps at u_tile7/g_set[0].u_bank_set.g_bank[0].u_sram.u_memory/clk over 600 ps (and 2 more)
+   check-faults: clock rejected an SRAM clock pin made late
+   CHECK FAIL clock: func SS: core_clk_out +54.1 ps from the mean arrival at the stream port registers, over 10 ps (and 1 more)
+   check-faults: clock rejected a forwarded clock made late
+   CHECK FAIL ir: VDD drop 19.98 mV (3.17%) over 12.6 mV
+   check-faults: ir rejected a tile report with an over-limit VDD drop
+   CHECK FAIL slvt: tile: SLVT 40.0% of 25144 cells over 32%
+   check-faults: slvt rejected a tile netlist with SLVT cells renamed in
+   check-faults: every check rejected its bad input
+
+   SCAN FAIL 4 scan flops are on no chain
+   scan: fault swap found
+   SCAN FAIL 142 of 4813 bits wrong
+   scan: fault enable found
+   SCAN FAIL \u_axil_slave.u_lock_sync.first_stage_reg, outside the chains, reaches pin SE of \m_axis_tdata[88]_reg (SDFHx1_ASAP7_75t_L)
+   scan: fault outside found
+
+Both commands exited with 0. The forwarded-clock fault fails the check on the stream port registers at +54.1 ps,
+where the unchanged design passes them at -5.1 ps.
+
 Hand-off manifest
 -----------------
 
@@ -95,9 +133,7 @@ What was not run
   integration notes rest on the outline and the pin plan, not on a run.
 - The SRAM has only a typical timing view and a stated power; figures that rest on it are estimates.
 - The drc group samples windows of the column as the sign-off draws them; it did not check every window.
-- The column's release run: it had not ended at hand-in.
-- ``make check-faults`` and ``make scan-faults`` (each check on a bad input) are not part of ``make signoff`` and were
-  not run on this build; their records are from earlier builds (runs/checks.rst).
+- The column's release run did not end in the first session; it was run again on the same build (Release runs).
 
 New user's walk-through
 -----------------------
@@ -112,3 +148,5 @@ it gives them:
 - ``make bench``: ``bench: ... 0 failed``, all ten runs passing, the workload at 982 per mille.
 - ``make bench-random``: seeds 1, 2 and 3, thirty runs, ``bench-random: 0 failed``.
 - ``make signoff``: this run, with ``make handoff`` and ``make handoff-check`` inside it.
+- ``make check-faults`` and ``make scan-faults`` on the built tree: both passed (Checks on bad inputs), in about 14
+  and 3 minutes.

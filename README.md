@@ -18,8 +18,8 @@ column-picture`, and `make tile-picture` for the tile into doc/images/tile_final
 `SIGNOFF PASS tile: 29 passed` at the tile and `SIGNOFF PASS column: 31 passed` at the column. Every project check
 passed except the clock check, which fails on the forwarded clock (`core_clk_out` against the AXI4-Lite port
 registers, +20.3 ps at SS and +56.8 ps at FF against 10 ps), so `make signoff` ends in a failure and the design is
-not signed off. The run ended at 08:28 UTC. The release run of the sign-off
-command gave `SIGNOFF PASS tile: 29 passed` at the tile; at the column it had passed 27 groups, failed none, and had not ended at hand-in. The RTL was frozen at commit 888760b ([runs/freeze.rst](runs/freeze.rst))
+not signed off. The run ended at 08:28 UTC. The release runs of the sign-off
+command on that build gave `SIGNOFF PASS tile: 29 passed` and `SIGNOFF PASS column: 31 passed`, and `make check-faults` and `make scan-faults` passed on it. The RTL was frozen at commit 888760b ([runs/freeze.rst](runs/freeze.rst))
 and changed once since, in d68644e, for the fault that the gate-level registers test found.
 
 ## Targets
@@ -72,7 +72,7 @@ Closed:
   built and read back (`CHECK PASS handoff`). Every project check passed in that run except the clock check: flat timing, the IR sum, the SLVT
   share, the scan shift simulation through all sixteen chains of the routed column and both chains of the routed
   tile, the four-state reset simulation, and the floorplan check of both final databases. Each project check was
-  seen to fail on a bad input (`make check-faults`, `make scan-faults`, on earlier builds: runs/checks.rst).
+  seen to fail on a bad input (`make check-faults`, `make scan-faults`, on the release build: runs/release-1.0.rst).
 - The [integration notes](doc/integration.rst) for the chip integrator, with the hand-off views.
 
 Open (each with its figure in signoff/pending):
@@ -82,8 +82,7 @@ Open (each with its figure in signoff/pending):
   ([runs/column-taps-r1.rst](runs/column-taps-r1.rst)); the SLVT delay chains are in the scripts, and the best
   variant left the gate tap 34.2 ps ahead of the tiles at FF. In make-signoff-r6 the AXI4-Lite registers are 56.8 ps
   ahead of `core_clk_out` at FF and 20.3 ps at SS.
-- `make signoff` therefore ends in a failure, and the design is not signed off. The column's release run had not
-  ended at hand-in.
+- `make signoff` therefore ends in a failure, and the design is not signed off.
 
 Known weaknesses, each found by a run or by reading the design:
 
