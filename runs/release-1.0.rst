@@ -59,6 +59,15 @@ same command ran again on it, with ``-j 8`` and its own folder, from 08:48 to 09
 
    column: SIGNOFF PASS column: 31 passed; not applicable: frozen, antenna, faults
 
+The sign-off's reference figures in runs/signoff.csv were then written from this build by ``signoff run
+signoff/NAME.toml --record`` at each level (tile ``-j 4``, 09:03 to 09:41 UTC; column ``-j 6``, 09:54 to 11:13 UTC),
+in place of those of tile-r14 and column-r15. The tile's figures came out unchanged; the column's moved by less than
+its 2%: setup slack 31.2 to 30.9 ps, hold slack 7.0 to 7.1 ps, cell area 2118.4 to 2119.6 um2. Their verdict
+lines::
+
+   tile: SIGNOFF PASS tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   column: SIGNOFF PASS column: 30 passed; not applicable: frozen, antenna, faults, record
+
 Checks on bad inputs
 --------------------
 

@@ -1,18 +1,18 @@
 name,figure,value
 column,bench_mac_permille,982
-column,cell_area_um2,2118.36
+column,cell_area_um2,2119.63
 column,core_area_um2,172511
 column,die_area_um2,172687
 column,excepted_endpoints,137
 column,exceptions,19
-column,hold_slack_ns,0.006964
+column,hold_slack_ns,0.007088
 column,max_delays_ns,1
 column,period_ns,10
-column,power_mw,589.673
-column,setup_slack_ns,0.031248
+column,power_mw,589.674
+column,setup_slack_ns,0.03088
 column,synth_cells,11286
 column,timed_endpoints,13987
-column,wire_length_um,271231
+column,wire_length_um,271221
 tile,bench_mac_permille,982
 tile,cell_area_um2,3468.71
 tile,core_area_um2,16234.1
