@@ -159,3 +159,8 @@ it gives them:
 - ``make signoff``: this run, with ``make handoff`` and ``make handoff-check`` inside it.
 - ``make check-faults`` and ``make scan-faults`` on the built tree: both passed (Checks on bad inputs), in about 14
   and 3 minutes.
+- ``make pll-views``, ``make column-picture`` and ``make tile-picture`` on the built tree: the PLL's views were written
+  into build/pll, and both pictures were drawn from the final DEF files, byte for byte equal to the committed ones.
+- Not run by hand: ``make column-pdn COLUMN_WRITE_BUMPS=1``, which would start the column's build again from its power
+  grid. The level targets (``make tile-finish``, ``make column-finish``, ``make tile-views``, ``make handoff`` and the
+  checks) ran inside ``make signoff``.
