@@ -93,7 +93,8 @@ $(COLUMN_BUILD)/route.hash: $(COLUMN_BUILD)/grt.hash COLUMN_FORCE
 	@$(COLUMN_STAMP) $@ flow/column/route.tcl $(COLUMN_COMMON) $< --setting threads=$(COLUMN_THREADS)
 
 $(COLUMN_BUILD)/eco.hash: $(COLUMN_BUILD)/route.hash COLUMN_FORCE
-	@$(COLUMN_STAMP) $@ flow/column/eco.tcl flow/column/extract.tcl flow/column/func.sdc flow/column/shift.sdc flow/common/rc.tcl \
+	@$(COLUMN_STAMP) $@ flow/column/eco.tcl flow/column/extract.tcl flow/column/levels.tcl flow/column/func.sdc \
+	  flow/column/shift.sdc flow/common/rc.tcl \
 	  flow/common/summary.tcl flow/check/gate_liberty.py $(COLUMN_COMMON) $< --setting threads=$(COLUMN_THREADS)
 
 $(COLUMN_BUILD)/finish.hash: $(COLUMN_BUILD)/eco.hash COLUMN_FORCE
@@ -157,6 +158,8 @@ $(COLUMN_BUILD)/5_cts.odb: $(COLUMN_BUILD)/cts.hash | $(COLUMN_BUILD)/4_place.od
 $(COLUMN_BUILD)/6_1_grt.odb: $(COLUMN_BUILD)/grt.hash | $(COLUMN_BUILD)/5_cts.odb
 	$(call column_run,6_1_balance,COLUMN_ROUTE_STEP=balance openroad -no_init -exit flow/column/route.tcl)
 	@grep '^\(route: \|balance:\)' $(COLUMN_LOGS)/6_1_balance.log | sed 's/^/column: /'
+	$(call column_run,6_1_trim,COLUMN_ROUTE_STEP=trim openroad -no_init -exit flow/column/route.tcl)
+	@grep '^trim:' $(COLUMN_LOGS)/6_1_trim.log | sed 's/^/column: /'
 	$(call column_run,6_1_global,COLUMN_ROUTE_STEP=global openroad -no_init -exit flow/column/route.tcl)
 	$(call column_run,6_1_hold,COLUMN_ROUTE_STEP=hold openroad -no_init -exit flow/column/route.tcl)
 	$(call column_run,6_1_check,COLUMN_ROUTE_STEP=check openroad -no_init -exit flow/column/route.tcl)

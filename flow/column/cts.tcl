@@ -30,6 +30,9 @@ if {$step ne "tree"} {
   estimate_parasitics -placement
 
   if {$step eq "hold"} {
+    # Trim both forwarded clocks for the worse of SS and FF, from the tree step's offsets at SS.
+    trim_forward_taps FF {} {estimate_parasitics -placement} "" $build/trim_tree_SS.tsv
+
     # Repair hold with a margin that routing and flat timing take later.
     repair_timing -hold -hold_margin 15
     global_connect
@@ -254,10 +257,17 @@ puts "cts: [llength $trunk_nets] trunk and [llength $h_nets] H nets on the clock
 # registers behind the clock gate form the gate tap and the forwarded clock's buffer the forward tap.
 set gated_net [[[$gate getInst] findITerm GCLK] getNet]
 set groups {}
+set axil_forward ""
 foreach iterm [$gated_net getITerms] {
-  if {[$iterm isInputSignal]} {
+  if {![$iterm isInputSignal]} continue
+  if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set axil_forward $iterm
+  } else {
     dict lappend groups gate $iterm
   }
+}
+if {$axil_forward eq ""} {
+  error "cts: no buffer for axil_clk_out on [$gated_net getName]"
 }
 foreach iterm $sinks {
   lassign [$iterm getAvgXY] found x y
@@ -388,6 +398,85 @@ clock_tree_synthesis -root_buf $tap_master -buf_list [list $tap_master] -clk_net
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 40 -repair_clock_nets \
   -dont_use_dummy_load -apply_ndr none
 
+# Count the buffers from the gate tap's head to each AXI4-Lite register, its run and its leaf tree.
+set gate_head [dict get $tap_heads gate]
+set gate_start [[$gate_head findITerm A] getNet]
+set depths {}
+foreach register [dict get $groups gate] {
+  set depth 0
+  set net [$register getNet]
+  while {$net ne $gate_start && $depth < 32} {
+    set stage [[$net getFirstOutput] getInst]
+    incr depth
+    set net [[$stage findITerm A] getNet]
+  }
+  lappend depths $depth
+}
+set gate_depth [lindex [lsort -integer $depths] [expr {[llength $depths] / 2}]]
+puts "cts: AXI4-Lite registers [tcl::mathfunc::min {*}$depths] to [tcl::mathfunc::max {*}$depths] buffers below the\
+  gate tap's head, median $gate_depth"
+
+# Hang the axil_clk_out tap beside the gate tap's head, after the chain that balancing adds there. With the clock
+# root's buffer and the port buffer it has as many cells as the median AXI4-Lite register has buffers above it, so
+# that its cells and wire track the registers' from corner to corner. The clock root's buffer goes beside the pin,
+# where the port buffer stands, so that the port wire is short.
+set axil_port_buffer [$axil_forward getInst]
+set pin_box [[lindex [[$block findBTerm axil_clk_out] getBPins] 0] getBBox]
+set buffer_box [$axil_port_buffer getBBox]
+$axil_port_buffer setLocation [expr {[$pin_box xMax] + [dbu 1.0]}] \
+  [expr {([$pin_box yMin] + [$pin_box yMax] - [$buffer_box getDY]) / 2}]
+$axil_port_buffer setPlacementStatus PLACED
+lassign [$gate_head getLocation] start_x start_y
+set start_x [microns $start_x]
+set start_y [microns $start_y]
+lassign [$axil_forward getAvgXY] found end_x end_y
+set end_x [microns $end_x]
+set end_y [microns $end_y]
+set net $gate_start
+set port_cells 0
+set port_net [[$block findBTerm axil_clk_out] getNet]
+while {[$port_net getFirstOutput] ne "NULL" && $port_cells < 4} {
+  incr port_cells
+  set stage [[$port_net getFirstOutput] getInst]
+  if {$stage eq $axil_port_buffer} break
+  set port_net [[$stage findITerm A] getNet]
+}
+set axil_steps [expr {max(1, $gate_depth - $port_cells)}]
+for {set index 0} {$index < $axil_steps} {incr index} {
+  set share [expr {($index + 1.0) / ($axil_steps + 1)}]
+  set buffer [clock_buffer clkbuf_tap_axilforward_$index $tap_master $net \
+    [expr {$start_x + $share * ($end_x - $start_x)}] [expr {$start_y + $share * ($end_y - $start_y)}]]
+  set net [[$buffer findITerm Y] getNet]
+}
+$axil_forward disconnect
+$axil_forward connect $net
+puts "cts: tap axilforward of $axil_steps buffers over\
+  [format %.1f [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]] um to the axil_clk_out buffer, and\
+  $port_cells cells to the port"
+
+# Take tap buffers out while axil_clk_out arrives later than the AXI4-Lite registers by more than half a delay
+# buffer, since balancing can only add delay to it.
+set_propagated_clock [all_clocks]
+while {$axil_steps > 1} {
+  estimate_parasitics -placement
+  set members {}
+  dict for {group fields} [tap_groups] {
+    dict set members $group [dict get $fields members]
+  }
+  set arrivals [tap_arrivals $members SS]
+  set offset [expr {[lindex [dict get $arrivals axilforward] 0] - [port_target $arrivals axilforward 0]}]
+  puts "cts: axil_clk_out [format %+.1f $offset] ps from the AXI4-Lite registers with $axil_steps tap buffers at SS"
+  if {$offset < 11.0} break
+  incr axil_steps -1
+  set last [$block findInst clkbuf_tap_axilforward_$axil_steps]
+  set input [[$last findITerm A] getNet]
+  set output [[$last findITerm Y] getNet]
+  $axil_forward disconnect
+  $axil_forward connect $input
+  odb::dbInst_destroy $last
+  odb::dbNet_destroy $output
+}
+
 # Balance the taps against the tiles' registers at SS, in steps of one tap buffer.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -396,6 +485,10 @@ estimate_parasitics -placement
 set chain_masters [dict create head BUFx12_ASAP7_75t_$vt_tag(SLVT) gate BUFx12_ASAP7_75t_$vt_tag(SLVT)]
 set delays [balance_taps SS $tap_master 22.0 {} {estimate_parasitics -placement} $chain_masters]
 puts "cts: $delays tap delay buffers"
+
+# Trim both forwarded clocks below one delay buffer's step by the size and flavour of their last buffers, here at SS
+# and again at FF in the hold step.
+trim_forward_taps SS {} {} $build/trim_tree_SS.tsv
 
 # legalize the trunk, the H, the taps and the leaf trees
 global_connect

@@ -62,6 +62,7 @@ foreach lib [liberty_files $corners] {
 read_liberty -corner $corners $sram_liberty
 source flow/column/macros.tcl
 source flow/common/summary.tcl
+source flow/column/levels.tcl
 
 set inputs {func_SS 6_route.odb shift_SS 6_eco_func_SS.odb func_FF 6_eco_shift_SS.odb shift_FF 6_eco_func_FF.odb
   route 6_eco_shift_FF.odb check 6_eco.odb}
@@ -337,6 +338,19 @@ if {$step eq "func_SS"} {
   read_sdc flow/column/$mode.sdc
   figure slew_misses_repaired [sta::max_slew_violation_count]
   figure capacitance_misses_repaired [sta::max_capacitance_violation_count]
+
+  # Trim both forwarded clocks once more on the extracted wires, as at the global route, here at SS and in the
+  # func_FF step at FF.
+  dict for {group offsets} [trim_forward_taps SS {} [list reload_parasitics ${step}_input] $build/trim_eco_SS.tsv] {
+    figure ${group}_offset_SS_ps [format %+.1f [lindex $offsets 0]]
+  }
+}
+
+if {$step eq "func_FF"} {
+  dict for {group offsets} [trim_forward_taps FF {} [list reload_parasitics ${step}_input] "" $build/trim_eco_SS.tsv] {
+    figure ${group}_offset_FF_ps [format %+.1f [lindex $offsets 0]]
+    figure ${group}_offset_SS_ps [format %+.1f [lindex $offsets 1]]
+  }
 }
 
 if {$step ne "route"} {

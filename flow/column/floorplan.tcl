@@ -191,11 +191,12 @@ proc port_names {patterns} {
 }
 
 # West edge, in the strip between the top tiles and the ring, from north to south: reference and resets next to
-# the PLL, then test, then AXI4-Lite. Groups are four slots apart.
+# the PLL, then test, then AXI4-Lite, led by its forwarded clock, the AXI4-Lite pin nearest the clock root. Groups are
+# four slots apart.
 set west_groups [list \
   [port_names {ref_clk ref_rst_n core_rst_n}] \
   [port_names {test_mode scan_en scan_clk scan_in[*] scan_out[*]}] \
-  [port_names {axil_rst_n axil_phase s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r* s_axil_irq}]]
+  [port_names {axil_clk_out axil_rst_n s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r* s_axil_irq}]]
 set west_slots [expr {4 * ([llength $west_groups] - 1)}]
 foreach group $west_groups {
   incr west_slots [llength $group]

@@ -14,11 +14,17 @@ create_generated_clock -name axil_clk -source [get_pins u_clock_root.u_axil_gate
 set_clock_uncertainty -setup 30 [get_clocks axil_clk]
 set_clock_uncertainty -hold 10 [get_clocks axil_clk]
 
-# Forwarded core clock
+# Forwarded clocks
+# core_clk_out is the reference of the stream and scan ports, axil_clk_out, taken after the clock gate, that of the
+# AXI4-Lite ports.
 create_generated_clock -name core_clk_out -source [get_pins u_clock_root.u_core_mux.u_mux/Y] -master_clock core_clk \
   -divide_by 1 [get_ports core_clk_out]
 set_clock_uncertainty -setup 30 [get_clocks core_clk_out]
 set_clock_uncertainty -hold 10 [get_clocks core_clk_out]
+create_generated_clock -name axil_clk_out -source [get_pins u_clock_root.u_axil_gate.u_icg/GCLK] -master_clock axil_clk \
+  -divide_by 1 [get_ports axil_clk_out]
+set_clock_uncertainty -setup 30 [get_clocks axil_clk_out]
+set_clock_uncertainty -hold 10 [get_clocks axil_clk_out]
 
 # Reference clock
 create_clock -name ref_clk -period 10000 [get_ports ref_clk]
@@ -65,9 +71,9 @@ set_input_delay {*}$core_outside -min 0 $stream_inputs
 set_output_delay {*}$core_outside -max 450 $stream_outputs
 set_output_delay {*}$core_outside -min 0 $stream_outputs
 
-# Core-clock phase and scan ports, budgeted as stream ports
+# Scan ports, budgeted as stream ports
 set core_inputs [get_ports {scan_in[*]}]
-set core_outputs [get_ports {axil_phase scan_out[*]}]
+set core_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$core_outside -max 400 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 450 $core_outputs

@@ -56,6 +56,9 @@ proc tap_arrivals {groups corner} {
       forward {
         dict set arrivals $group [list [forward_arrival $corner]]
       }
+      axilforward {
+        dict set arrivals $group [list [forward_arrival $corner axil_clk_out axil_clk]]
+      }
       default {
         set values {}
         foreach iterm $members {
@@ -70,16 +73,16 @@ proc tap_arrivals {groups corner} {
   return $arrivals
 }
 
-# The core clock's arrival in ps at the cell that drives the core_clk_out port.
-proc forward_arrival {corner} {
-  set net [[[ord::get_db_block] findBTerm core_clk_out] getNet]
+# A clock's arrival in ps at the cell that drives a forwarded clock's port.
+proc forward_arrival {corner {port core_clk_out} {clock core_clk}} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      return [expr {1e12 * [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk $corner]}]
+      return [expr {1e12 * [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock $corner]}]
     }
   }
-  error "levels: no cell drives core_clk_out"
+  error "levels: no cell drives $port"
 }
 
 # Append the insertion and skew over the registers of both levels, and the forwarded clock's arrival, by corner.
@@ -107,6 +110,21 @@ proc levels_summary {stage file} {
     lappend figures levels_insertion_max_${corner}_ps [format %.1f $last]
     lappend figures levels_skew_${corner}_ps [format %.1f [expr {$last - $first}]]
     lappend figures forward_clock_${corner}_ps [format %.1f [forward_arrival $corner]]
+    lappend figures axil_forward_clock_${corner}_ps [format %.1f [forward_arrival $corner axil_clk_out axil_clk]]
+
+    # each forwarded clock against its port registers, once the taps are built
+    set groups [tap_groups]
+    if {[dict exists $groups forward] && [dict exists $groups axilforward]} {
+      set members {}
+      dict for {group fields} $groups {
+        dict set members $group [dict get $fields members]
+      }
+      set arrivals [tap_arrivals $members $corner]
+      foreach group {forward axilforward} label {forward_offset axil_forward_offset} {
+        set offset [expr {[lindex [dict get $arrivals $group] 0] - [port_target $arrivals $group 0]}]
+        lappend figures ${label}_${corner}_ps [format %+.1f $offset]
+      }
+    }
   }
 
   set summary [open $file a]
@@ -154,19 +172,31 @@ proc tap_groups {} {
   return $groups
 }
 
-# The arrival that a tap aims at: the tiles' registers' mean, except for the forwarded clock, whose rising edge the
-# port budgets take as the mean arrival at the port registers. It aims midway between the stream ports' registers in
-# the foot tap and the AXI4-Lite registers behind the clock gate.
+# The arrival that a tap aims at: the tiles' registers' mean, except for the forwarded clocks, whose rising edges the
+# port budgets take as the mean arrival at their port registers. core_clk_out aims at the stream ports' registers in
+# the foot tap, axil_clk_out at the AXI4-Lite registers behind the clock gate.
 proc port_target {arrivals_by_group group target} {
-  if {$group ne "forward"} {
+  set port_groups {forward foot axilforward gate}
+  if {![dict exists $port_groups $group]} {
     return $target
   }
-  set means {}
-  foreach port_group {foot gate} {
-    set arrivals [dict get $arrivals_by_group $port_group]
-    lappend means [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set arrivals [dict get $arrivals_by_group [dict get $port_groups $group]]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# The loads that a delay buffer at a tap's head takes over. The axil_clk_out tap hangs from the gate tap after its
+# delay chain, so a delay added to the gate tap goes ahead of both.
+proc head_loads {group head} {
+  if {$group ne "gate"} {
+    return [list [$head findITerm A]]
   }
-  return [expr {[tcl::mathop::+ {*}$means] / [llength $means]}]
+  set loads {}
+  foreach iterm [[[$head findITerm A] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
 }
 
 # Bring each tap's mean arrival at a corner to the tiles' registers' mean. Each round adds buffers of the given
@@ -197,11 +227,13 @@ proc balance_taps {corner master step before after {chain_masters {}}} {
         set output [[$head findITerm Y] getNet]
         foreach iterm [$output getITerms] {
           if {[$iterm isInputSignal]} {
-            set next [$iterm getInst]
+            if {[string match clkbuf_tap_${group}_* [[$iterm getInst] getName]]} {
+              set next [$iterm getInst]
+            }
+            $iterm disconnect
+            $iterm connect $input
           }
         }
-        [$next findITerm A] disconnect
-        [$next findITerm A] connect $input
         odb::dbInst_destroy $head
         odb::dbNet_destroy $output
         set head $next
@@ -217,10 +249,13 @@ proc balance_taps {corner master step before after {chain_masters {}}} {
         set delay [odb::dbInst_create $block [[ord::get_db] findMaster $chain_master] $name]
         set output [odb::dbNet_create $block ${name}_net]
         $output setSigType CLOCK
+        set loads [head_loads $group $head]
         [$delay findITerm A] connect $input
         [$delay findITerm Y] connect $output
-        [$head findITerm A] disconnect
-        [$head findITerm A] connect $output
+        foreach load $loads {
+          $load disconnect
+          $load connect $output
+        }
         $delay setLocation {*}[$head getLocation]
         $delay setPlacementStatus PLACED
         set head $delay
@@ -241,4 +276,143 @@ proc balance_taps {corner master step before after {chain_masters {}}} {
       [format %.1f $aim] ps at $corner (tiles' registers [format %.1f $target] ps)"
   }
   return $change
+}
+
+# the masters that trim a forwarded clock's last tap buffer, its pin's buffer and the delay ahead of them
+proc forward_trim_masters {} {
+  global primary_tag vt_tag
+  set masters {}
+  foreach vt [list $primary_tag $vt_tag(SLVT)] {
+    foreach size {2 3 4 6f 8 12 16f} {
+      lappend masters BUFx${size}_ASAP7_75t_$vt
+    }
+  }
+  return $masters
+}
+
+proc port_trim_masters {} {
+  global primary_tag vt_tag
+  set masters {}
+  foreach vt [list $primary_tag $vt_tag(SLVT)] {
+    foreach size {2 3 4 5 6f} {
+      lappend masters BUFx${size}_ASAP7_75t_$vt
+    }
+  }
+  return $masters
+}
+
+proc delay_trim_masters {} {
+  global primary_tag vt_tag
+  return [list BUFx6f_ASAP7_75t_$vt_tag(SLVT) BUFx4_ASAP7_75t_$primary_tag BUFx2_ASAP7_75t_$primary_tag \
+    HB1xp67_ASAP7_75t_$primary_tag]
+}
+
+# The cells that trim a forwarded clock: the tap buffer nearest its port and the buffer at the pin.
+proc forward_trim_cells {group port} {
+  set block [ord::get_db_block]
+  set port_cell [[[[$block findBTerm $port] getNet] getFirstOutput] getInst]
+  set last $port_cell
+  for {set depth 0} {$depth < 4 && ![string match clkbuf_tap_${group}_* [$last getName]]} {incr depth} {
+    set last [[[[$last findITerm A] getNet] getFirstOutput] getInst]
+  }
+  if {![string match clkbuf_tap_${group}_* [$last getName]]} {
+    error "trim: no buffer of tap $group within four cells of $port"
+  }
+  return [list $last $port_cell]
+}
+
+# Trim each forwarded clock by the masters of a delay ahead of its last tap buffer, of that buffer and of its pin's
+# buffer, between the scripts before and after. Without a table of offsets from another corner, take the set
+# that puts the port nearest its target at this corner, and write every set's offset to the file given. With one,
+# take the set whose worse offset over both corners is least. Each corner runs in a session of its own, since with
+# two loaded the gated axil_clk takes the slow corner's slew at FF. Returns {group {offset other-corner-offset}}.
+proc trim_forward_taps {corner before after table_file {other_table ""}} {
+  set groups [tap_groups]
+  set members {}
+  dict for {group fields} $groups {
+    dict set members $group [dict get $fields members]
+  }
+  set other {}
+  if {$other_table ne ""} {
+    set file [open $other_table]
+    foreach line [split [string trim [read $file]] "\n"] {
+      lassign [split $line "\t"] group delay_master last_master port_master offset
+      dict set other $group $delay_master,$last_master,$port_master $offset
+    }
+    close $file
+  }
+  set block [ord::get_db_block]
+  set table {}
+  set results {}
+  uplevel #0 $before
+  set arrivals [tap_arrivals $members $corner]
+  foreach {group port clock} {forward core_clk_out core_clk axilforward axil_clk_out axil_clk} {
+    lassign [forward_trim_cells $group $port] last port_cell
+    set target [port_target $arrivals $group 0]
+
+    # Put a trim delay ahead of the last tap buffer once. Its range runs from a fast buffer to a hold buffer, and
+    # trimming only swaps masters, since OpenSTA crashed on a later timing update after the connections of a
+    # forwarded clock's path had changed in the session.
+    set name clkbuf_tap_${group}_trim
+    set delay [$block findInst $name]
+    if {$delay eq "NULL"} {
+      set input [[$last findITerm A] getNet]
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex [delay_trim_masters] 0]] $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      [$delay findITerm A] connect $input
+      [$delay findITerm Y] connect $output
+      [$last findITerm A] disconnect
+      [$last findITerm A] connect $output
+      $delay setLocation {*}[$last getLocation]
+      $delay setPlacementStatus PLACED
+      uplevel #0 {read_sdc flow/column/func.sdc; set_propagated_clock [all_clocks]}
+    }
+
+    set best ""
+    foreach delay_master [delay_trim_masters] {
+      $delay swapMaster [[ord::get_db] findMaster $delay_master]
+      foreach last_master [forward_trim_masters] {
+        $last swapMaster [[ord::get_db] findMaster $last_master]
+        foreach port_master [port_trim_masters] {
+          $port_cell swapMaster [[ord::get_db] findMaster $port_master]
+          sta::worst_slack_cmd max
+          set offset [expr {[forward_arrival $corner $port $clock] - $target}]
+          set key $delay_master,$last_master,$port_master
+          lappend table [join [list $group $delay_master $last_master $port_master [format %.2f $offset]] "\t"]
+          if {$other_table eq ""} {
+            set score [expr {abs($offset)}]
+          } elseif {[dict exists $other $group $key]} {
+            set score [expr {max(abs($offset), abs([dict get $other $group $key]))}]
+          } else {
+            error "trim: $other_table has no offset for $group with $delay_master, $last_master and $port_master"
+          }
+          if {$best eq "" || $score < $best_score} {
+            set best [list $delay_master $last_master $port_master]
+            set best_score $score
+          }
+        }
+      }
+    }
+
+    # keep the best set, and drop an unused delay
+    lassign $best delay_master last_master port_master
+    $delay swapMaster [[ord::get_db] findMaster $delay_master]
+    $last swapMaster [[ord::get_db] findMaster $last_master]
+    $port_cell swapMaster [[ord::get_db] findMaster $port_master]
+    set now [tap_arrivals $members $corner]
+    set offset [expr {[lindex [dict get $now $group] 0] - [port_target $now $group 0]}]
+    set other_offset [expr {$other_table eq "" ? "" : [dict get $other $group $delay_master,$last_master,$port_master]}]
+    dict set results $group [list $offset $other_offset]
+    puts "trim: tap $group with delay $delay_master, [$last getName] as $last_master and [$port_cell getName] as\
+      $port_master, $port [format %+.1f $offset] ps from its target at $corner[expr {$other_offset eq "" ? "" :
+      " and [format %+.1f $other_offset] ps at the other corner"}]"
+  }
+  uplevel #0 $after
+  if {$other_table eq ""} {
+    set file [open $table_file w]
+    puts $file [join $table "\n"]
+    close $file
+  }
+  return $results
 }

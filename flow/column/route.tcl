@@ -1,13 +1,13 @@
 # Column routing
 
 # Run each corner in a session of its own, as the clock tree does, since with both loaded the gated axil_clk takes
-# the slow corner's slew at its gate at FF. The balance step balances the taps again on the global routes, the global
-# step routes and repairs at SS, the hold step repairs hold at FF, the check step repairs setup once more and judges
+# the slow corner's slew at its gate at FF. The balance step balances the taps again on the global routes, the trim
+# step trims the forwarded clocks at FF against the balance step's offsets at SS, the global step repairs at SS, the hold step repairs hold at FF, the check step repairs setup once more and judges
 # the result at SS, and the detail step routes and fills. Repair runs in a session of its own after balancing, since it stops on the
 # parasitics that the incremental routes of balancing leave (EST-0104).
 source flow/common/platform.tcl
 set step $::env(COLUMN_ROUTE_STEP)
-set corners [expr {$step eq "hold" ? "FF" : "SS"}]
+set corners [expr {$step in {trim hold} ? "FF" : "SS"}]
 
 # Quiet the few RVT cells whose fast view has an arc more than the slow one.
 suppress_message STA 1111
@@ -49,7 +49,8 @@ if {$step eq "detail"} {
   exit
 }
 
-read_db $build/[dict get {balance 5_cts.odb global 6_1_balanced.odb hold 6_1_setup.odb check 6_1_hold.odb} $step]
+read_db $build/[dict get {balance 5_cts.odb trim 6_1_balanced.odb global 6_1_trimmed.odb hold 6_1_setup.odb
+  check 6_1_hold.odb} $step]
 set block [ord::get_db_block]
 set_dont_use $dont_use
 unset_dont_use [get_lib_cells */HB*xp67_*]
@@ -76,6 +77,13 @@ if {$step eq "balance"} {
     estimate_parasitics -global_routing
   } [dict create head BUFx12_ASAP7_75t_$vt_tag(SLVT) gate BUFx12_ASAP7_75t_$vt_tag(SLVT)]]
   puts "route: [format %+d $change] tap delay buffers"
+
+  # Trim both forwarded clocks again by their last buffers at SS, as at the clock tree, and at FF in the hold step.
+  trim_forward_taps SS {global_route -start_incremental} {
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  } $build/trim_grt_SS.tsv
   check_placement -verbose
   write_db $build/6_1_balanced.odb
   puts "route: wrote $build/6_1_balanced.odb"
@@ -101,6 +109,19 @@ if {$step eq "global"} {
   check_placement -verbose
   write_db $build/6_1_setup.odb
   puts "route: wrote $build/6_1_setup.odb"
+  exit
+}
+
+# Trim both forwarded clocks for the worse of SS and FF, from the balance step's offsets at SS. Like balancing, this
+# runs in a session of its own, ahead of repair.
+if {$step eq "trim"} {
+  trim_forward_taps FF {global_route -start_incremental} {
+    detailed_placement
+    global_route -end_incremental
+  } "" $build/trim_grt_SS.tsv
+  check_placement -verbose
+  write_db $build/6_1_trimmed.odb
+  puts "route: wrote $build/6_1_trimmed.odb"
   exit
 }
 

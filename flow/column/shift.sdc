@@ -5,11 +5,17 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 30 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
-# Forwarded clock
+# Forwarded clocks
+# Both carry the scan clock: core_clk_out through the mux, axil_clk_out through the mux and the clock gate, which
+# test mode holds open.
 create_generated_clock -name core_clk_out -source [get_pins u_clock_root.u_core_mux.u_mux/Y] -master_clock scan_clk \
   -divide_by 1 [get_ports core_clk_out]
 set_clock_uncertainty -setup 30 [get_clocks core_clk_out]
 set_clock_uncertainty -hold 10 [get_clocks core_clk_out]
+create_generated_clock -name axil_clk_out -source [get_pins u_clock_root.u_axil_gate.u_icg/GCLK] -master_clock scan_clk \
+  -divide_by 1 [get_ports axil_clk_out]
+set_clock_uncertainty -setup 30 [get_clocks axil_clk_out]
+set_clock_uncertainty -hold 10 [get_clocks axil_clk_out]
 
 # Reference clock at the PLL
 create_clock -name ref_clk -period 10000 [get_ports ref_clk]
@@ -41,7 +47,7 @@ set shift_inputs [get_ports {scan_in[*] s_axil_awaddr[*] s_axil_awvalid s_axil_w
   s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready s_axis_tdata[*] s_axis_tvalid
   s_axis_tlast s_axis_tdest[*] m_axis_tready core_rst_n axil_rst_n ref_rst_n}]
 set shift_outputs [get_ports {scan_out[*] s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid
-  s_axil_arready s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid s_axil_irq axil_phase s_axis_tready
+  s_axil_arready s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid s_axil_irq s_axis_tready
   m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tid[*] m_axis_tuser}]
 set_input_delay {*}$scan_outside -max 3000 $shift_inputs
 set_input_delay {*}$scan_outside -min 0 $shift_inputs

@@ -10,7 +10,8 @@ module tmt_clock_root (
   output logic ref_root_clk,
   output logic axil_clk,
   output logic axil_phase,
-  output logic core_clk_out
+  output logic core_clk_out,
+  output logic axil_clk_out
 );
 
   // select the scan clock at the PLL output
@@ -46,10 +47,16 @@ module tmt_clock_root (
     .gated_clk  (axil_clk)
   );
 
-  // forward the core clock
+  // forward the core clock, the reference of the stream and scan ports
   tmt_clock_buffer u_output_buffer (
     .clk_in (core_clk),
     .clk_out(core_clk_out)
+  );
+
+  // forward the AXI4-Lite clock after the gate, the reference of the AXI4-Lite ports
+  tmt_clock_buffer u_axil_output_buffer (
+    .clk_in (axil_clk),
+    .clk_out(axil_clk_out)
   );
 
 endmodule

@@ -20,7 +20,7 @@ module tmt_column (
   input  logic s_axil_rready,
   output logic s_axil_irq,
   input  logic axil_rst_n,
-  output logic axil_phase,
+  output logic axil_clk_out,
   input  logic ref_clk,
   input  logic ref_rst_n,
   input  logic core_rst_n,
@@ -50,6 +50,7 @@ module tmt_column (
   logic core_clk;
   logic ref_root_clk;
   logic axil_clk;
+  logic axil_phase;
   logic ref_reset_n;
   logic core_pll_reset_n;
   logic core_reset_n;
@@ -129,7 +130,8 @@ module tmt_column (
     .ref_root_clk    (ref_root_clk),
     .axil_clk        (axil_clk),
     .axil_phase      (axil_phase),
-    .core_clk_out    (core_clk_out)
+    .core_clk_out    (core_clk_out),
+    .axil_clk_out    (axil_clk_out)
   );
 
   tmt_reset_root u_reset_root (
