@@ -20,8 +20,9 @@ SCAN_TILE_SOURCE := $(if $(SCAN_TILE_NETLIST),--netlist $(SCAN_TILE_NETLIST),--o
 SCAN_COLUMN_SOURCE := $(if $(SCAN_COLUMN_NETLIST),--netlist $(SCAN_COLUMN_NETLIST),--odb build/column/4_place.odb --netlist $(SCAN_DIR)/column.v)
 # the synchronizers and reset stages, which stay out of the chains and whose paths the shift constraints except
 SCAN_OUTSIDE := 'first_stage_reg$$|reset_n_reg$$|rst_out_n_reg$$'
+# In shift mode both forwarded clocks carry the scan clock, axil_clk_out through the clock gate's test enable.
 SCAN_COLUMN := --top tmt_column --clock scan_clk --model tb/tmt_pll_sim.sv --model views/tmt_pll/tmt_pll_model.sv \
-  $(SCAN_COLUMN_SOURCE) --block $(SCAN_COLUMN_TILE) --outside $(SCAN_OUTSIDE)
+  $(SCAN_COLUMN_SOURCE) --block $(SCAN_COLUMN_TILE) --outside $(SCAN_OUTSIDE) --forward core_clk_out --forward axil_clk_out
 
 .PHONY: scan-shift-tile scan-shift-column scan-faults
 
@@ -45,13 +46,13 @@ scan-shift-column: $(SCAN_DIR)/cells.v $(SCAN_DIR)/fakeram_256x64.v
 
 # Plant a fault in a copy of the column netlist and pass only if the check then fails: two flops of chain 0 with their
 # scan inputs swapped, which the trace must find, one flop with its scan enable tied low, which only the
-# simulation can find, and one flop whose scan enable a synchronizer drives, which the check of the flops outside the
-# chains must find.
+# simulation can find, one flop whose scan enable a synchronizer drives, which the check of the flops outside the
+# chains must find, and the driver of axil_clk_out cut from its clock, which only the pulse count can find.
 scan-faults: $(SCAN_DIR)/cells.v $(SCAN_DIR)/fakeram_256x64.v
 	@test -f $(SCAN_COLUMN_TILE) || { echo "SCAN FAIL $(SCAN_COLUMN_TILE) is missing: run make scan-shift-tile first"; exit 1; }
-	@set -o pipefail; for fault in swap enable outside; do \
+	@set -o pipefail; for fault in swap enable outside forward; do \
 	  case $$fault in swap) finding="scan flops are on no chain";; enable) finding="bits wrong";; \
-	    outside) finding="outside the chains, reaches pin SE";; esac; \
+	    outside) finding="outside the chains, reaches pin SE";; forward) finding="axil_clk_out gave 0 pulses";; esac; \
 	  echo "scan: planting fault $$fault"; \
 	  if $(SCAN_SHIFT) --build $(SCAN_DIR)/fault-$$fault $(SCAN_COLUMN) --fault $$fault | tee $(SCAN_DIR)/fault-$$fault.log; then \
 	    echo "scan: fault $$fault was not found"; exit 1; \

@@ -5,8 +5,11 @@ SIM_JOBS ?= 2
 SIM_PLATFORM := $(FLOW_HOME)/platforms/asap7/verilog
 SIM_CELLS := $(addprefix $(SIM_PLATFORM)/stdcell/asap7sc7p5t_,INVBUF_RVT_TT_201020.v SEQ_RVT_TT_220101.v AO_RVT_TT_201020.v)
 
-# files and runs as design.json lists them; the PLL model stands in for the stub
-SIM_RTL := $(filter-out rtl/column/tmt_pll.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+# Files and runs as design.json lists them; the PLL model stands in for the stub. Files in SIM_REPLACE take the
+# place of the RTL files of the same name, for a run on a scratch copy in a SIM_DIR of its own.
+SIM_REPLACE ?=
+SIM_DESIGN := $(filter-out rtl/column/tmt_pll.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+SIM_RTL := $(filter-out $(foreach file,$(SIM_REPLACE),%/$(notdir $(file))),$(SIM_DESIGN)) $(SIM_REPLACE)
 SIM_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 SIM_RUNS := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ":") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
 SIM_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')

@@ -4,7 +4,6 @@ module tmt_axil_master
   import tmt_bench_pkg::*;
 (
   input  logic        clk,
-  input  logic        phase,
   output logic [15:0] awaddr,
   output logic        awvalid,
   input  logic        awready,
@@ -26,7 +25,6 @@ module tmt_axil_master
 );
 
   // values seen just before the next rising edge
-  bit edge_next;
   bit seen_awready;
   bit seen_wready;
   bit seen_bvalid;
@@ -71,6 +69,7 @@ module tmt_axil_master
   logic [31:0] last_rdata;
   logic [1:0] last_rresp;
   longint edges;
+  realtime last_rise;
   int accesses;
 
   task automatic fail(string message);
@@ -88,9 +87,11 @@ module tmt_axil_master
     return (random_state % 1000) < permille;
   endfunction
 
-  // sample and check before each edge
-  always @(negedge clk) begin
-    edge_next = phase;
+  // Sample at the falling edge, and again whenever an output moves while the clock is low. An output changes
+  // there only when a PLL-domain reset gates it, and the clock may then stop until the domains are released, so
+  // the falling-edge sample alone would be stale at the first rising edge after the stop. The clock is looked at
+  // 1 ps after the change, so that a change made by a rising edge is never taken for one made while low.
+  function automatic void sample();
     seen_awready = awready;
     seen_wready = wready;
     seen_bvalid = bvalid;
@@ -100,6 +101,18 @@ module tmt_axil_master
     seen_rdata = rdata;
     seen_rresp = rresp;
     seen_irq = irq;
+  endfunction
+
+  always @(awready or wready or bvalid or bresp or arready or rvalid or rdata or rresp or irq) begin
+    #(0.001);
+    if (clk === 1'b0) begin
+      sample();
+    end
+  end
+
+  // check once in each cycle
+  always @(negedge clk) begin
+    sample();
     if (quiet && (awready || wready || arready || bvalid || rvalid || irq)) begin
       fail($sformatf({"AXI4-Lite outputs while its domain is in reset: ",
                       "awready %b wready %b arready %b bvalid %b rvalid %b irq %b"},
@@ -108,7 +121,7 @@ module tmt_axil_master
     if (no_accept && (awready || wready || arready)) begin
       fail("the slave accepts while a relock is under way");
     end
-    if (phase && !exempt && !quiet) begin
+    if (!exempt && !quiet) begin
       if (bvalid && !write_open) begin
         fail("write response with no write outstanding");
       end
@@ -130,22 +143,29 @@ module tmt_axil_master
   end
 
   always @(posedge clk) begin
-    if (edge_next) begin
-      edges++;
-    end
+    edges++;
+    last_rise = $realtime;
   end
 
-  // Wait for the next axil_clk rising edge; the seen_* values are those just before it. Inputs change a
+  // Wait for the next rising edge of axil_clk_out; the seen_* values are those just before it. Inputs change a
   // little after the edge, because a process started from an initial block has no nonblocking assignment.
   task automatic tick();
-    do begin
-      @(posedge clk);
-    end while (!edge_next);
+    @(posedge clk);
     #(DRIVE_DELAY_NS);
   endtask
 
   task automatic ticks(int count);
     repeat (count) tick();
+  endtask
+
+  // Present a command at once, so that one posted while the clock is held stands at the first edge after the
+  // hold. Look 1 ps later, once every process of the posting time step has run, and if a rising edge fell in
+  // that step, wait for the drive delay after it.
+  task automatic settle();
+    #(0.001);
+    if ($realtime - last_rise < 0.002) begin
+      #(DRIVE_DELAY_NS - 0.001);
+    end
   endtask
 
   // address and data phases, each possibly late
@@ -165,7 +185,6 @@ module tmt_axil_master
     end
     aw_done = 1'b0;
     w_done = 1'b0;
-    tick();
     for (int step = 0; !(aw_done && w_done); step++) begin
       if (!aw_done && step == aw_wait) begin
         awaddr = address;
@@ -213,7 +232,6 @@ module tmt_axil_master
   endtask
 
   task automatic read_request(logic [15:0] address);
-    tick();
     araddr = address;
     arvalid = 1'b1;
     forever begin
@@ -271,7 +289,6 @@ module tmt_axil_master
     bit ar_done;
     bit b_done;
     bit r_done;
-    tick();
     awaddr = write_address;
     awvalid = 1'b1;
     wdata = data;
@@ -347,7 +364,6 @@ module tmt_axil_master
     result_read = 2'b00;
     result_data = '0;
     result_read_first = 1'b0;
-    edge_next = 1'b0;
     seen_awready = 1'b0;
     seen_wready = 1'b0;
     seen_bvalid = 1'b0;
@@ -372,6 +388,7 @@ module tmt_axil_master
     last_rdata = '0;
     last_rresp = 2'b00;
     edges = 0;
+    last_rise = 0.0;
     accesses = 0;
     awaddr = '0;
     awvalid = 1'b0;
@@ -385,9 +402,8 @@ module tmt_axil_master
 
     // Serve the test's commands here, so that each access is built once and not at every call.
     forever begin
-      while (!command_pending) begin
-        @(posedge clk);
-      end
+      wait (command_pending);
+      settle();
       case (command)
         COMMAND_WRITE: write(command_address, command_data, command_strobe, result_write);
         COMMAND_READ: read(command_address, result_data, result_read);

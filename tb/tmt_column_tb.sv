@@ -12,7 +12,7 @@ module tmt_column_tb;
   logic axil_rst_n;
   real period_ns;
   wire core_clk_out;
-  wire axil_phase;
+  wire axil_clk_out;
 
   // AXI4-Lite
   logic [15:0] s_axil_awaddr;
@@ -60,7 +60,7 @@ module tmt_column_tb;
     .core_rst_n    (core_rst_n),
     .axil_rst_n    (axil_rst_n),
     .core_clk_out  (core_clk_out),
-    .axil_phase    (axil_phase),
+    .axil_clk_out  (axil_clk_out),
     .s_axil_awaddr (s_axil_awaddr),
     .s_axil_awvalid(s_axil_awvalid),
     .s_axil_awready(s_axil_awready),
@@ -117,8 +117,7 @@ module tmt_column_tb;
   );
 
   tmt_axil_master u_axil (
-    .clk    (core_clk_out),
-    .phase  (axil_phase),
+    .clk    (axil_clk_out),
     .awaddr (s_axil_awaddr),
     .awvalid(s_axil_awvalid),
     .awready(s_axil_awready),
@@ -174,16 +173,25 @@ module tmt_column_tb;
     end
   end
 
-  // Time every output change against the rising edge of core_clk_out. Port timing counts from that
-  // edge, so in this zero-delay simulation an output register switches exactly at it. A change
-  // half a cycle away from it means that the forwarded clock is inverted.
+  // Time every output change against the rising edge of its forwarded clock: core_clk_out for the streams,
+  // axil_clk_out for AXI4-Lite. Port timing counts from that edge, so in this zero-delay simulation an output
+  // register switches exactly at it. A change half a cycle away from it means that the forwarded clock is
+  // inverted, or for AXI4-Lite that the output is timed by the core edge between two axil_clk_out edges.
   realtime last_rise;
   realtime rise_period;
+  realtime last_axil_rise;
+  realtime axil_rise_period;
   int output_changes;
+  int axil_output_changes;
 
   always @(posedge core_clk_out) begin
     rise_period = last_rise > 0.0 ? $realtime - last_rise : 0.0;
     last_rise = $realtime;
+  end
+
+  always @(posedge axil_clk_out) begin
+    axil_rise_period = last_axil_rise > 0.0 ? $realtime - last_axil_rise : 0.0;
+    last_axil_rise = $realtime;
   end
 
   task automatic check_output_edge(string port);
@@ -199,18 +207,27 @@ module tmt_column_tb;
     end
   endtask
 
-  // Payloads and axil_phase are registered. Only rises are timed on the handshakes and the interrupt,
-  // since a PLL-domain reset gates them low asynchronously.
+  task automatic check_axil_output_edge(string port);
+    realtime offset;
+    if (!clock_running || axil_rise_period <= 0.0 || axil_rise_period > 4.0 * period_ns / 5.0) begin
+      return;
+    end
+    axil_output_changes++;
+    offset = $realtime - last_axil_rise;
+    if (offset > 0.25 * axil_rise_period && offset < 0.95 * axil_rise_period) begin
+      fail($sformatf("%s changed %0.3f ns after a rising edge of axil_clk_out (period %0.3f ns)", port, offset,
+                     axil_rise_period));
+    end
+  endtask
+
+  // Payloads are registered. Only rises are timed on the handshakes and the interrupt, since a PLL-domain
+  // reset gates them low asynchronously.
   always @(m_axis_tdata or m_axis_tlast or m_axis_tid or m_axis_tuser) begin
     check_output_edge("m_axis payload");
   end
 
   always @(s_axil_rdata or s_axil_bresp or s_axil_rresp) begin
-    check_output_edge("s_axil response");
-  end
-
-  always @(axil_phase) begin
-    check_output_edge("axil_phase");
+    check_axil_output_edge("s_axil response");
   end
 
   always @(posedge s_axis_tready or posedge m_axis_tvalid) begin
@@ -219,8 +236,225 @@ module tmt_column_tb;
 
   always @(posedge s_axil_awready or posedge s_axil_wready or posedge s_axil_arready or posedge s_axil_bvalid
            or posedge s_axil_rvalid or posedge s_axil_irq) begin
-    check_output_edge("s_axil handshake");
+    check_axil_output_edge("s_axil handshake");
   end
+
+  // forwarded AXI4-Lite clock
+  // While the column runs, axil_clk_out passes every second pulse of core_clk_out whole, so each of its rises
+  // and falls is one of core_clk_out's. After a PLL-domain reset is asserted it may give one more pulse, at the
+  // first core edge, at the second when the reset fell close to the first, or at the first edge after a stop
+  // that came with the reset. It then stays low until the domains are released, and its first pulse comes at
+  // the fourth or fifth core edge after the release. The states follow what the test has applied.
+  localparam int AXIL_RUNNING = 0;
+  localparam int AXIL_RELOCK = 1;
+  localparam int AXIL_HELD = 2;
+  localparam int AXIL_RESTART = 3;
+
+  // The PLL model raises lock 32 reference cycles after its output starts, 31 periods after the first edge, and
+  // the domains are released within four reference cycles after that.
+  localparam real AXIL_LOCK_PERIODS = 30.0;
+  localparam real AXIL_RELEASE_PERIODS = 36.0;
+
+  // Let a reset that falls this close before a core edge miss it, since this zero-delay simulation has no
+  // recovery window of its own.
+  localparam real AXIL_CLOSE_NS = 0.1;
+
+  // The controller releases the domains at a reference edge that no port shows, so the first pulse after a
+  // hold is counted from each of the last few reference edges.
+  localparam int AXIL_FIRST_EDGE = 4;
+  localparam int AXIL_REFERENCE_EDGES = 3;
+
+  int axil_state;
+  string axil_hold_what;
+  longint core_rises;
+  longint axil_rises;
+  longint core_rises_at_axil;
+  realtime core_rise_time;
+  realtime core_fall_time;
+  realtime core_high;
+  realtime whole_high;
+  bit core_after_gap;
+  realtime restart_time;
+  realtime axil_rise_time;
+  string first_access_what;
+  realtime hold_time;
+  longint hold_edges;
+  int hold_pulses;
+  bit hold_second_edge;
+  longint reference_core_rises[AXIL_REFERENCE_EDGES];
+  realtime reference_times[AXIL_REFERENCE_EDGES];
+
+  function automatic void axil_hold_start();
+    hold_time = $realtime;
+    hold_edges = 0;
+    hold_pulses = 0;
+    hold_second_edge = 1'b0;
+  endfunction
+
+  task automatic axil_clock_hold(string what);
+    axil_hold_what = what;
+    axil_hold_start();
+    axil_state = AXIL_HELD;
+  endtask
+
+  task automatic axil_clock_relock(string what);
+    axil_hold_what = what;
+    axil_state = AXIL_RELOCK;
+  endtask
+
+  // Name an access that the test presents so that it stands at the first axil_clk_out edge after a hold.
+  task automatic axil_clock_first_access(string what);
+    first_access_what = what;
+  endtask
+
+  function automatic bit access_presented();
+    return s_axil_arvalid === 1'b1 || (s_axil_awvalid === 1'b1 && s_axil_wvalid === 1'b1);
+  endfunction
+
+  always @(posedge core_clk_out) begin
+    core_after_gap = core_rises == 0 || $realtime - core_rise_time > 0.4 * period_ns;
+
+    // Take the stop of a relock as the assertion of its reset, since the controller makes both at one
+    // reference edge.
+    if (axil_state == AXIL_RELOCK && core_after_gap) begin
+      axil_hold_start();
+    end
+    if (axil_state != AXIL_RUNNING && core_after_gap) begin
+      axil_state = AXIL_RESTART;
+      restart_time = $realtime;
+    end
+
+    // count the core edges since the reset was asserted
+    if (axil_state == AXIL_HELD || axil_state == AXIL_RESTART) begin
+      hold_edges++;
+      if (hold_edges == 1 && !core_after_gap && $realtime - hold_time < AXIL_CLOSE_NS) begin
+        hold_second_edge = 1'b1;
+      end
+    end
+    core_rises++;
+    core_rise_time = $realtime;
+  end
+
+  // A whole pulse lasts as long as the core pulse before it, which the same PLL burst gave, or after a stop as
+  // long as its own core pulse.
+  always @(negedge core_clk_out) begin
+    whole_high = core_after_gap ? $realtime - core_rise_time : core_high;
+    core_high = $realtime - core_rise_time;
+    core_fall_time = $realtime;
+    if ((axil_state == AXIL_RUNNING || axil_state == AXIL_RELOCK) && axil_rises > 0
+        && core_rises - core_rises_at_axil >= 2) begin
+      fail($sformatf("axil_clk_out did not rise at the second core_clk_out edge after its last rise (%0d edges)",
+                     core_rises - core_rises_at_axil));
+    end
+  end
+
+  // record the core edges at each reference edge
+  always @(posedge ref_clk) begin
+    for (int index = AXIL_REFERENCE_EDGES - 1; index > 0; index--) begin
+      reference_core_rises[index] = reference_core_rises[index - 1];
+      reference_times[index] = reference_times[index - 1];
+    end
+    reference_core_rises[0] = core_rises;
+    reference_times[0] = $realtime;
+  end
+
+  // Judge each edge 1 ps late, once the core edge of the same time step has been counted.
+  always @(posedge axil_clk_out) begin
+    realtime now;
+    longint edges;
+    longint release_edges;
+    now = $realtime;
+    #(0.001);
+    if (core_rise_time != now) begin
+      fail($sformatf("axil_clk_out rose %0.3f ns after the last rise of core_clk_out", now - core_rise_time));
+    end
+    edges = core_rises - core_rises_at_axil;
+    case (axil_state)
+      AXIL_HELD, AXIL_RESTART: begin
+        if (hold_pulses == 0 && (hold_edges == 1 || (hold_edges == 2 && hold_second_edge))) begin
+          // The toggle behind the clock gate powers up unknown and is reset at a core edge, so the first core
+          // pulse of all can pass too.
+          hold_pulses++;
+          note($sformatf("%s: axil_clk_out gave one more pulse, at core_clk_out edge %0d after the reset%s",
+                         axil_hold_what, hold_edges, core_after_gap ? ", the first after a stop" : ""));
+        end else if (axil_state == AXIL_HELD || now - restart_time < AXIL_LOCK_PERIODS * period_ns) begin
+          fail({$sformatf("%s: axil_clk_out rose at core_clk_out edge %0d after the reset, %0.1f ns after a restart,",
+                          axil_hold_what, hold_edges, axil_state == AXIL_HELD ? 0.0 : now - restart_time),
+                " while the PLL-clocked domains are held in reset"});
+        end else begin
+          release_edges = 0;
+          for (int index = 0; index < AXIL_REFERENCE_EDGES; index++) begin
+            if (reference_times[index] - restart_time >= AXIL_LOCK_PERIODS * period_ns
+                && (core_rises - reference_core_rises[index] == AXIL_FIRST_EDGE
+                    || core_rises - reference_core_rises[index] == AXIL_FIRST_EDGE + 1)) begin
+              release_edges = core_rises - reference_core_rises[index];
+            end
+          end
+          if (release_edges == 0) begin
+            fail({$sformatf("%s: axil_clk_out restarted at core_clk_out edge %0d after the last reference edge,",
+                            axil_hold_what, core_rises - reference_core_rises[0]),
+                  " not the fourth or fifth after a release"});
+          end
+          note($sformatf("%s: axil_clk_out restarted %0.1f ns after core_clk_out, at core edge %0d after a %s",
+                         axil_hold_what, now - restart_time, release_edges, "reference edge"));
+          if (first_access_what != "") begin
+            if (!access_presented()) begin
+              fail($sformatf("%s: no access stood at the first axil_clk_out edge", first_access_what));
+            end
+            note($sformatf("%s stood at the first axil_clk_out edge", first_access_what));
+            first_access_what = "";
+          end
+          axil_state = AXIL_RUNNING;
+        end
+      end
+      default: begin
+        if (axil_rises > 0 && edges != 2) begin
+          fail($sformatf("axil_clk_out rose %0d core_clk_out edges after its previous rise, not 2", edges));
+        end
+      end
+    endcase
+    core_rises_at_axil = core_rises;
+    axil_rises++;
+    axil_rise_time = now;
+  end
+
+  // A core pulse that the PLL itself cuts short may pass short, and every other pulse must be whole.
+  always @(negedge axil_clk_out) begin
+    realtime now;
+    realtime expected_high;
+    bit core_cut;
+    now = $realtime;
+    #(0.001);
+    if (core_fall_time != now) begin
+      fail($sformatf("axil_clk_out fell %0.3f ns after the last fall of core_clk_out", now - core_fall_time));
+    end
+    core_cut = core_rise_time == axil_rise_time && core_high < whole_high - 0.002;
+    expected_high = core_cut ? core_high : whole_high;
+    if (now - axil_rise_time < expected_high - 0.002 || now - axil_rise_time > expected_high + 0.002) begin
+      fail($sformatf("axil_clk_out high for %0.3f ns, where a core_clk_out pulse lasts %0.3f ns",
+                     now - axil_rise_time, expected_high));
+    end
+    if (core_cut) begin
+      note($sformatf("axil_clk_out passed a core_clk_out pulse that the PLL cut to %0.3f ns", core_high));
+    end
+  end
+
+  always @(posedge ref_clk) begin
+    if (axil_state == AXIL_RESTART && $realtime - restart_time > AXIL_RELEASE_PERIODS * period_ns) begin
+      fail($sformatf("%s: axil_clk_out did not restart within %0.0f reference cycles after core_clk_out",
+                     axil_hold_what, AXIL_RELEASE_PERIODS));
+    end
+  end
+
+  // Wait out core cycles in which axil_clk_out must run on, for a reset of one domain alone, and report its
+  // rises. The monitor above judges each edge.
+  task automatic report_axil_clock(int cycles, string what);
+    longint start;
+    core_ticks(1);
+    start = axil_rises;
+    core_ticks(2 * cycles);
+    note($sformatf("%s: axil_clk_out rose %0d times in %0d core cycles", what, axil_rises - start, 2 * cycles));
+  endtask
 
   // reference clock
   initial begin
@@ -255,9 +489,9 @@ module tmt_column_tb;
     repeat (count) @(posedge core_clk_out);
   endtask
 
-  // register access through the master's command
-  task automatic axil_command(int kind, logic [15:0] address, logic [31:0] data, logic [3:0] strobe,
-                              logic [15:0] read_address);
+  // register access through the master's command, which it presents at once
+  task automatic axil_post(int kind, logic [15:0] address, logic [31:0] data, logic [3:0] strobe,
+                           logic [15:0] read_address);
     while (u_axil.command_pending) begin
       @(posedge core_clk_out);
     end
@@ -267,9 +501,34 @@ module tmt_column_tb;
     u_axil.command_strobe = strobe;
     u_axil.command_read_address = read_address;
     u_axil.command_pending = 1'b1;
+  endtask
+
+  task automatic axil_collect();
     while (u_axil.command_pending) begin
       @(posedge core_clk_out);
     end
+  endtask
+
+  task automatic axil_command(int kind, logic [15:0] address, logic [31:0] data, logic [3:0] strobe,
+                              logic [15:0] read_address);
+    axil_post(kind, address, data, strobe, read_address);
+    axil_collect();
+  endtask
+
+  // Post an access a drive delay after an axil_clk_out edge, to stand at the next edge, and check that it does.
+  task automatic axil_post_at_edge(int kind, logic [15:0] address, logic [31:0] data, string what);
+    @(posedge axil_clk_out);
+    #(DRIVE_DELAY_NS);
+    axil_post(kind, address, data, 4'hF, 16'h0);
+    fork
+      begin
+        @(posedge axil_clk_out);
+        if (!access_presented()) begin
+          fail($sformatf("%s: no access stood at the next axil_clk_out edge", what));
+        end
+        note($sformatf("%s stood at the first axil_clk_out edge", what));
+      end
+    join_none
   endtask
 
   task automatic axil_write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe, output logic [1:0] response);
@@ -311,6 +570,13 @@ module tmt_column_tb;
     axil_read(address, data, response);
     if (response !== expected || data !== (expected == OKAY ? expected_data : 32'h0)) begin
       fail($sformatf("%s: read of %h gave %h %s, expected %h %s", what, address, data, response_name(response),
+                     expected == OKAY ? expected_data : 32'h0, response_name(expected)));
+    end
+  endtask
+
+  task automatic check_read_result(logic [31:0] expected_data, logic [1:0] expected, string what);
+    if (u_axil.result_read !== expected || u_axil.result_data !== (expected == OKAY ? expected_data : 32'h0)) begin
+      fail($sformatf("%s: read gave %h %s, expected %h %s", what, u_axil.result_data, response_name(u_axil.result_read),
                      expected == OKAY ? expected_data : 32'h0, response_name(expected)));
     end
   endtask
@@ -519,10 +785,14 @@ module tmt_column_tb;
 
   task automatic check_core_period(int factor);
     realtime start;
+    longint axil_start;
+    bit axil_running;
     real measured;
     real expected;
     core_ticks(4);
     start = $realtime;
+    axil_start = axil_rises;
+    axil_running = axil_state == AXIL_RUNNING;
     core_ticks(200);
     measured = ($realtime - start) / 200.0;
     expected = period_ns / real'(factor);
@@ -530,6 +800,11 @@ module tmt_column_tb;
       fail($sformatf("core clock period %0.4f ns, expected %0.4f ns for PLL_CFG %0d", measured, expected, factor));
     end
     note($sformatf("core clock period %0.4f ns", measured));
+
+    // axil_clk_out is held low until the domains are released
+    if (axil_running) begin
+      note($sformatf("axil_clk_out rose %0d times, high %0.4f ns", axil_rises - axil_start, core_high));
+    end
   endtask
 
   // Wait until the AXI4-Lite and core domains answer after a reset of the PLL domain.
@@ -1151,21 +1426,25 @@ module tmt_column_tb;
     expect_read(COLUMN_STATUS, 32'h3, OKAY, "STATUS in core reset");
     expect_read(COLUMN_ID, ID_VALUE, OKAY, "ID in core reset");
     expect_read(COLUMN_IRQ_STATUS, 32'h0, OKAY, "IRQ_STATUS in core reset");
-    core_ticks(10);
+    report_axil_clock(20, "core reset");
     if (!u_source.mid_packet()) begin
       fail("the fill ended before the core reset");
     end
 
-    // first cycle after the reset: the stream goes on and a tile write is presented at once
+    // The stream goes on and a tile write stands at the first axil_clk_out edge after the pin rises. The pin
+    // takes effect two to three core cycles late, so the write may still meet the reset.
     start_count = u_source.accepted_packets;
+    axil_post_at_edge(u_axil.COMMAND_WRITE, tile_address(2, TILE_RQ_SCALE), 32'h77, "tile write after the core reset");
     release_core_reset();
-    axil_write(tile_address(2, TILE_RQ_SCALE), 32'h77, 4'hF, response);
+    axil_collect();
+    response = u_axil.result_write;
     read_value(tile_address(2, TILE_RQ_SCALE), data);
     note($sformatf("tile write presented as the core reset ended: %s", response_name(response)));
     if (!((response === OKAY && data == 32'h77) || (response === SLVERR && data == 32'h0))) begin
       fail($sformatf("tile write at the end of the core reset answered %s but RQ_SCALE reads %h",
                      response_name(response), data));
     end
+    tile_expect(2, TILE_RD_A_BASE, 32'h0, "RD_A_BASE after the core reset");
     for (int cycle = 0; u_source.accepted_packets == start_count; cycle++) begin
       if (cycle > 2000) begin
         fail($sformatf("rest of the cut ingress packet not taken and dropped (%0d of %0d beats taken, tready %b)",
@@ -1200,7 +1479,7 @@ module tmt_column_tb;
       fail("the drain ended before the core reset");
     end
     send(5, DENSE_32X8X64 + 1);
-    core_ticks(20);
+    report_axil_clock(10, "core reset in mid-drain");
     expect_read(COLUMN_STATUS, 32'h3, OKAY, "STATUS in core reset");
     u_sink.hold = 1'b0;
     u_sink.stall_permille = 0;
@@ -1244,10 +1523,13 @@ module tmt_column_tb;
     note("AXI4-Lite reset with a tile write in flight");
     axil_command(u_axil.COMMAND_WRITE_REQUEST, tile_address(7, TILE_RQ_SCALE), 32'h4321, 4'hF, 16'h0);
     assert_axil_reset();
+    report_axil_clock(20, "AXI4-Lite reset");
     core_ticks(6000);
+    axil_post_at_edge(u_axil.COMMAND_READ, tile_address(7, TILE_RD_A_BASE), 32'h0, "tile read after the AXI4-Lite reset");
     release_axil_reset();
-    expect_read(tile_address(7, TILE_RD_A_BASE), product_words[SATURATE * RECORD_WORDS + TILE_RD_A_BASE], OKAY,
-                "first access after the AXI4-Lite reset");
+    axil_collect();
+    check_read_result(product_words[SATURATE * RECORD_WORDS + TILE_RD_A_BASE], OKAY,
+                      "first access after the AXI4-Lite reset");
     tile_expect(7, TILE_RQ_SCALE, 32'h4321, "RQ_SCALE written just before the AXI4-Lite reset");
     expect_read(COLUMN_IRQ_ENABLE, 32'h0, OKAY, "IRQ_ENABLE after the AXI4-Lite reset");
     check_irq(1'b0, "IRQ_ENABLE reset");
@@ -1261,8 +1543,11 @@ module tmt_column_tb;
     axil_command(u_axil.COMMAND_READ_REQUEST, tile_address(6, 'h08), 32'h0, 4'h0, 16'h0);
     assert_axil_reset();
     u_axil.ticks(20);
+    axil_post_at_edge(u_axil.COMMAND_WRITE, tile_address(6, TILE_RD_W_BASE), 32'h33,
+                      "tile write after the AXI4-Lite reset");
     release_axil_reset();
-    axil_write(tile_address(6, TILE_RD_W_BASE), 32'h33, 4'hF, response);
+    axil_collect();
+    response = u_axil.result_write;
     if (response !== OKAY) begin
       fail($sformatf("first write after the AXI4-Lite reset answered %s", response_name(response)));
     end
@@ -1273,13 +1558,16 @@ module tmt_column_tb;
     axil_command(u_axil.COMMAND_READ_REQUEST, COLUMN_PLL_CFG, 32'h0, 4'h0, 16'h0);
     assert_axil_reset();
     u_axil.ticks(6);
+    axil_post_at_edge(u_axil.COMMAND_READ, COLUMN_ID, 32'h0, "column read after the AXI4-Lite reset");
     release_axil_reset();
-    expect_read(COLUMN_ID, ID_VALUE, OKAY, "first read after the AXI4-Lite reset");
+    axil_collect();
+    check_read_result(ID_VALUE, OKAY, "first read after the AXI4-Lite reset");
     finish_tiles(60000);
 
     // A PLL_CFG write cut by the reset takes effect in full, with its relock, or not at all.
     note("AXI4-Lite reset with a PLL_CFG write in flight");
     stops = clock_stops;
+    axil_clock_relock("PLL_CFG write cut by the AXI4-Lite reset");
     axil_command(u_axil.COMMAND_WRITE_REQUEST, COLUMN_PLL_CFG, 32'd9, 4'hF, 16'h0);
     assert_axil_reset();
     u_axil.ticks(6);
@@ -1291,6 +1579,7 @@ module tmt_column_tb;
       check_core_period(9);
       note("the cut PLL_CFG write took effect");
     end else begin
+      axil_state = AXIL_RUNNING;
       expect_read(COLUMN_PLL_CFG, 32'd10, OKAY, "PLL_CFG after a cut write without relock");
       note("the cut PLL_CFG write had no effect");
     end
@@ -1299,6 +1588,7 @@ module tmt_column_tb;
   // reference reset alone
   task automatic run_reset_ref();
     note("relock to 800 MHz first");
+    axil_clock_relock("relock to 8");
     expect_write(COLUMN_PLL_CFG, 32'd8, 4'hF, OKAY, "PLL_CFG 8");
     wait_clock_stop(400, "relock to 8");
     u_sink.exempt = 1'b1;
@@ -1319,10 +1609,13 @@ module tmt_column_tb;
     while (!(u_sink.in_packet && u_source.mid_packet())) begin
       @(posedge core_clk_out);
     end
+    // Assert ref_rst_n inside a core pulse, since on a core edge the reset and the edge would race in this
+    // zero-delay simulation.
     note("reference reset in mid-fill and mid-drain");
     @(posedge ref_clk);
-    #(DRIVE_DELAY_NS);
+    #(DRIVE_DELAY_NS + 0.25);
     ref_rst_n = 1'b0;
+    axil_clock_hold("reference reset");
     u_source.abandon();
     u_sink.cut(1'b0);
     u_sink.exempt = 1'b1;
@@ -1341,9 +1634,12 @@ module tmt_column_tb;
     u_sink.stall_permille = 0;
     u_source.scramble_dest = 1'b1;
     send(1, DENSE_32X8X64 + 1);
+    axil_post(u_axil.COMMAND_READ, COLUMN_PLL_CFG, 32'h0, 4'h0, 16'h0);
+    axil_clock_first_access("PLL_CFG read after the reference reset");
     ref_rst_n = 1'b1;
     wait_clock_run(400, "reference reset");
-    expect_read(COLUMN_PLL_CFG, 32'd10, OKAY, "PLL_CFG after ref_rst_n");
+    axil_collect();
+    check_read_result(32'd10, OKAY, "PLL_CFG read in the first cycle after ref_rst_n");
     wait_ready(32'd10);
     check_core_period(10);
     u_sink.exempt = 1'b0;
@@ -1360,6 +1656,7 @@ module tmt_column_tb;
   // relock and loss of lock
   task automatic relock_write(logic [31:0] setting);
     logic [1:0] response;
+    axil_clock_relock($sformatf("relock to %0d", setting & 32'hFF));
     axil_write(COLUMN_PLL_CFG, setting, 4'hF, response);
     if (response !== OKAY) begin
       fail($sformatf("PLL_CFG %0d answered %s", setting, response_name(response)));
@@ -1430,6 +1727,7 @@ module tmt_column_tb;
         read_done = 1'b1;
       end
     join_none
+    axil_clock_first_access("ID read held over the relock");
     core_ticks(40);
     u_sink.hold = 1'b0;
     relock_settle(32'd9, "relock to 9 with a blocked fill");
@@ -1467,6 +1765,7 @@ module tmt_column_tb;
         read_done = 1'b1;
       end
     join_none
+    axil_clock_first_access("PLL_CFG read held over the relock");
     relock_settle(32'd10, "relock to 10");
     u_source.drop_queue();
     u_sink.stall_permille = 0;
@@ -1508,6 +1807,7 @@ module tmt_column_tb;
         write_done = 1'b1;
       end
     join_none
+    axil_clock_first_access("PLL_CFG write held over the relock");
     relock_settle(32'd9, "relock to 9 with a PLL_CFG write waiting");
     for (int cycle = 0; !write_done; cycle++) begin
       if (cycle > 4000) begin
@@ -1519,12 +1819,14 @@ module tmt_column_tb;
       fail($sformatf("PLL_CFG 10, taken first after a relock, answered %s", response_name(response)));
     end
     u_axil.no_accept = 1'b1;
+    axil_clock_relock("relock to 10");
     relock_settle(32'd10, "relock to 10 started by the first access after a relock");
     wait_ready(32'd10);
     check_core_period(10);
     u_sink.exempt = 1'b0;
 
     note("loss of lock in mid-fill and mid-drain");
+    axil_clock_relock("relock to 8");
     expect_write(COLUMN_PLL_CFG, 32'd8, 4'hF, OKAY, "PLL_CFG 8");
     wait_clock_stop(2000, "relock to 8");
     wait_clock_run(400, "relock to 8");
@@ -1542,12 +1844,15 @@ module tmt_column_tb;
     core_ticks(4);
     @(posedge ref_clk);
     tmt_pll_sim::lose_lock = 1'b1;
+    axil_clock_hold("loss of lock");
     u_sink.cut(1'b1);
     u_sink.exempt = 1'b1;
     forget_tiles();
     repeat (4) @(posedge ref_clk);
     #1.0;
     check_ports_quiet("ports three reference cycles after a loss of lock");
+    axil_post(u_axil.COMMAND_READ, COLUMN_PLL_CFG, 32'h0, 4'h0, 16'h0);
+    axil_clock_first_access("PLL_CFG read after the loss of lock");
     repeat (10) @(posedge ref_clk);
     tmt_pll_sim::lose_lock = 1'b0;
     u_sink.hold = 1'b0;
@@ -1560,6 +1865,8 @@ module tmt_column_tb;
       @(posedge core_clk_out);
     end
     wait_source_idle(4000);
+    axil_collect();
+    check_read_result(32'd8, OKAY, "PLL_CFG read in the first cycle after the loss of lock");
     wait_ready(32'd8);
     check_core_period(8);
     u_sink.exempt = 1'b0;
@@ -1582,7 +1889,7 @@ module tmt_column_tb;
       limit_us = name == "workload" ? 200.0 : 100.0;
     end
     #(limit_us * 1000.0);
-    $display("core cycles %0d, axil edges %0d, access pending %b, ingress packets waiting %0d, result packets due %0d",
+    $display("core cycles %0d, axil_clk_out edges %0d, access pending %b, ingress packets waiting %0d, result packets due %0d",
              core_cycles, u_axil.edges, u_axil.command_pending, u_source.pending(), u_sink.outstanding_all());
     $display("BENCH FAIL watchdog: no verdict after %0.0f us of simulated time", limit_us);
     $fatal(1, "watchdog");
@@ -1603,7 +1910,31 @@ module tmt_column_tb;
     clock_running = 1'b0;
     last_rise = 0.0;
     rise_period = 0.0;
+    last_axil_rise = 0.0;
+    axil_rise_period = 0.0;
     output_changes = 0;
+    axil_output_changes = 0;
+    axil_state = AXIL_HELD;
+    axil_hold_what = "start-up";
+    hold_time = 0.0;
+    hold_edges = 0;
+    hold_pulses = 0;
+    hold_second_edge = 1'b0;
+    for (int index = 0; index < AXIL_REFERENCE_EDGES; index++) begin
+      reference_core_rises[index] = 0;
+      reference_times[index] = -1.0e9;
+    end
+    core_rises = 0;
+    axil_rises = 0;
+    core_rises_at_axil = 0;
+    core_rise_time = 0.0;
+    core_fall_time = 0.0;
+    core_high = 0.0;
+    whole_high = 0.0;
+    core_after_gap = 1'b0;
+    restart_time = 0.0;
+    axil_rise_time = 0.0;
+    first_access_what = "";
     forget_tiles();
     // A partition's configuration states its own clock in +period_ns, so it names the reference in +reference_ns.
     if (!$value$plusargs("reference_ns=%f", period_ns) && !$value$plusargs("period_ns=%f", period_ns)) begin
@@ -1637,10 +1968,12 @@ module tmt_column_tb;
       fail("a terminating beat is still due");
     end
     note($sformatf("%0d core cycles, %0d register accesses", core_cycles, u_axil.accesses));
-    note($sformatf("%0d output changes timed against core_clk_out", output_changes));
+    note($sformatf("%0d output changes timed against core_clk_out, %0d against axil_clk_out", output_changes,
+                   axil_output_changes));
     if (output_changes == 0) begin
       fail("no output change was timed against core_clk_out");
     end
+    note($sformatf("axil_clk_out rose %0d times in %0d core cycles", axil_rises, core_rises));
     note($sformatf("ingress: %0d beats, %0d cycles of gaps, %0d cycles held by the column", u_source.accepted_beats,
                    u_source.gap_cycles, u_source.blocked_cycles));
     note($sformatf("egress: %0d beats, %0d cycles held by the bench", u_sink.beats_accepted, u_sink.stalled_cycles));

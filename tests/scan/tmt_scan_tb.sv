@@ -5,6 +5,8 @@
 module tmt_scan_tb;
 
   parameter int CHAINS = 2;
+  parameter int FORWARDED = 0;
+  localparam int FORWARD_BITS = FORWARDED > 0 ? FORWARDED : 1;
   localparam int EXTRA = 300;
   localparam int MAX_CYCLES = 8192;
 
@@ -13,11 +15,26 @@ module tmt_scan_tb;
   logic scan_en = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
+  wire [FORWARD_BITS-1:0] forwarded;
 
   scan_dut dut (.*);
 
   // scan clock, 100 MHz
   always #5 clk = ~clk;
+
+  // count the pulses of the scan clock and of each forwarded clock port
+  int clock_pulses;
+  int forwarded_pulses [FORWARD_BITS];
+
+  always @(posedge clk) begin
+    clock_pulses++;
+  end
+
+  for (genvar port = 0; port < FORWARD_BITS; port++) begin : g_forwarded
+    always @(posedge forwarded[port]) begin
+      forwarded_pulses[port]++;
+    end
+  end
 
   int length [CHAINS];
   bit invert [CHAINS];
@@ -28,7 +45,9 @@ module tmt_scan_tb;
   int compared;
   logic [31:0] lfsr;
   string name;
+  string port_name;
   int value;
+  int mismatches;
 
   initial begin
     // read each chain's length and polarity from the netlist trace
@@ -90,9 +109,27 @@ module tmt_scan_tb;
                invert[chain] ? "inverting" : "not inverting", cycles - length[chain]);
     end
 
+    // In shift mode every forwarded clock must carry each scan clock pulse.
+    mismatches = 0;
+    for (int port = 0; port < FORWARDED; port++) begin
+      name = $sformatf("forward%0d=%%s", port);
+      if (!$value$plusargs(name, port_name)) begin
+        $display("SCAN FAIL no name given for forwarded clock %0d", port);
+        $fatal(1);
+      end
+      $display("scan: %0s gave %0d pulses for %0d scan_clk pulses", port_name, forwarded_pulses[port], clock_pulses);
+      if (forwarded_pulses[port] != clock_pulses) begin
+        $display("SCAN FAIL %0s gave %0d pulses for %0d scan_clk pulses", port_name, forwarded_pulses[port],
+                 clock_pulses);
+        mismatches++;
+      end
+    end
+
     // Keep the verdict in an if and else, since a $finish under Verilator lets the block run on.
     if (errors > 0) begin
       $display("SCAN FAIL %0d of %0d bits wrong", errors, compared);
+      $fatal(1);
+    end else if (mismatches > 0) begin
       $fatal(1);
     end else begin
       $display("scan: %0d bits compared", compared);

@@ -38,7 +38,7 @@ module tmt_xstate_tb;
   wire [1:0] s_axil_rresp;
   wire s_axil_rvalid;
   wire s_axil_irq;
-  wire axil_phase;
+  wire axil_clk_out;
   wire [15:0] scan_out;
   wire s_axis_tready;
   wire [255:0] m_axis_tdata;
@@ -79,7 +79,7 @@ module tmt_xstate_tb;
     if ($isunknown(s_axil_bresp)) names = {names, " s_axil_bresp"};
     if ($isunknown(s_axil_rresp)) names = {names, " s_axil_rresp"};
     if ($isunknown(s_axil_irq)) names = {names, " s_axil_irq"};
-    if ($isunknown(axil_phase)) names = {names, " axil_phase"};
+    if ($isunknown(axil_clk_out)) names = {names, " axil_clk_out"};
     if ($isunknown(core_clk_out)) names = {names, " core_clk_out"};
     if ($isunknown(scan_out)) names = {names, " scan_out"};
     if (m_axis_tvalid === 1'b1 && $isunknown(m_axis_tdata)) names = {names, " m_axis_tdata"};
@@ -99,7 +99,7 @@ module tmt_xstate_tb;
   // check again whenever an output moves
   always @(s_axis_tready or m_axis_tvalid or m_axis_tlast or m_axis_tid or m_axis_tuser or s_axil_awready
            or s_axil_wready or s_axil_arready or s_axil_bvalid or s_axil_rvalid or s_axil_bresp or s_axil_rresp
-           or s_axil_irq or axil_phase or core_clk_out or scan_out or m_axis_tdata or s_axil_rdata) begin
+           or s_axil_irq or axil_clk_out or core_clk_out or scan_out or m_axis_tdata or s_axil_rdata) begin
     if (watching) begin
       #0 check_outputs("an output change");
     end
@@ -124,29 +124,29 @@ module tmt_xstate_tb;
     end
   endtask
 
-  // Read the ID register, sampling on the falling core edge so that no sample races the logic.
+  // Read the ID register on axil_clk_out, driving and sampling on its falling edge so that nothing races the logic.
   task automatic read_id(input string when);
     int cycles;
-    @(negedge core_clk_out);
+    @(negedge axil_clk_out);
     s_axil_araddr = 16'h0000;
     s_axil_arvalid = 1'b1;
     s_axil_rready = 1'b1;
     cycles = 0;
-    while (!(s_axil_arready === 1'b1 && axil_phase === 1'b1)) begin
-      @(negedge core_clk_out);
+    while (s_axil_arready !== 1'b1) begin
+      @(negedge axil_clk_out);
       cycles = cycles + 1;
-      if (cycles > 100) fail({"no arready ", when});
+      if (cycles > 50) fail({"no arready ", when});
     end
-    @(negedge core_clk_out);
+    @(negedge axil_clk_out);
     s_axil_arvalid = 1'b0;
     cycles = 0;
-    while (!(s_axil_rvalid === 1'b1 && axil_phase === 1'b1)) begin
-      @(negedge core_clk_out);
+    while (s_axil_rvalid !== 1'b1) begin
+      @(negedge axil_clk_out);
       cycles = cycles + 1;
-      if (cycles > 100) fail({"no rvalid ", when});
+      if (cycles > 50) fail({"no rvalid ", when});
     end
     $display("xstate: ID read %s gave %h, response %0d", when, s_axil_rdata, s_axil_rresp);
-    @(negedge core_clk_out);
+    @(negedge axil_clk_out);
     s_axil_rready = 1'b0;
     if (s_axil_rdata !== 32'h544D_5401 || s_axil_rresp !== 2'd0) begin
       fail({"wrong ID read ", when});
