@@ -6,6 +6,10 @@ starts at the spine register of the tile's own row. The budget of a port is the 
 from the mean clock arrival at the registers of the tile. The column must fit its side of each path into the budget,
 and the tile must fit the rest of the period.
 
+Every tile port is on the core clock, so no tile budget depends on the AXI4-Lite clock. The column's own port budgets
+are in the interface specification, section Port timing. Their AXI4-Lite budgets count from ``axil_clk_out`` and the
+rest from ``core_clk_out``.
+
 Budgets
 -------
 

@@ -6,10 +6,13 @@ it: area and pin counts against the floorplan, timing budgets across levels and 
 clock and power plans, and the design's own hazards. Only faults that could be shown with a
 failing case were kept. Rows R1 to R11 come from that review, and rows S1 to S6 from a second
 review of the refined design. Rows C1 to C9 are faults that closure runs of the layout
-showed. Every fix is part of the specification and the interface specification.
+showed. Rows F1 and F2 come from the review of release 1.1, which gives each interface a
+forwarded clock of its own. Every fix is part of the specification and the interface
+specification.
 
-A test marked "planned" does not exist yet. Every bench run named below passes on the RTL,
-and both Murphi models pass (``make model``).
+Every bench run named below passes on the RTL of release 1.1 (run record mutants-r2). Both
+Murphi models passed on release 1.0 (``make model``). They model neither clock nor reset
+timing, and they were not run again for release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -167,8 +170,10 @@ and both Murphi models pass (``make model``).
        tiles' wire-heavy path.
      - medium
      - The clock check judges the offset at SS and FF against 10 ps (the specification,
-       section Forwarded clock). SLVT delay chains on the head and gate taps; the forward tap
-       aims midway between the stream and AXI4-Lite registers. Not closed: see signoff/pending.
+       section Forwarded clocks). SLVT delay chains on the head and gate taps; the forward tap
+       aims midway between the stream and AXI4-Lite registers. Not closed in release 1.0: see
+       signoff/pending. Release 1.1 gives each interface its own forwarded clock (rows F1
+       and F2).
      - ``make check-clock`` (fails on column-r14); ``make check-faults`` (a late forwarded
        clock fails it); runs/column-taps-r1
    * - C3
@@ -229,6 +234,35 @@ and both Murphi models pass (``make model``).
      - low
      - The tile's core is fixed at the specification's 2,359 sites by 472 rows.
      - the goals group of tile-r14 and column-r15
+   * - F1
+     - With ``axil_clk_out`` balanced to the AXI4-Lite port registers and ``core_clk_out`` to
+       the stream port registers, ``axil_clk_out`` leaves the column about 25 ps (SS) and
+       65 ps (FF) ahead of ``core_clk_out`` (estimate from make-signoff-r6; column-r16
+       measured 15.3 ps and 62.0 ps). A chip-top SDC
+       that gives ``axil_clk_out`` only the ``axil_clk`` waveform puts both edges at zero, so
+       a fabric hold path from logic on ``axil_clk_out`` to logic on ``core_clk_out`` that STA
+       passes by 40 ps fails by about 25 ps at FF.
+     - high
+     - The specification states the offset of ``axil_clk_out`` from ``core_clk_out`` at SS
+       and FF as flat timing measures it (section Forwarded clocks). The hand-off's chip-top
+       SDC gives ``axil_clk_out`` its early and late latency against ``core_clk_out`` at each
+       corner, and the AXI4-Lite partner runs on ``axil_clk_out``.
+     - ``make check-clock``, which reports the offset at SS and FF (column-r16: -15.3 ps and
+       -62.0 ps); ``make handoff-check``, which reads the chip-top SDC's early and late latency
+       against the column's extracted layout within 5 ps, and applies both modes' SDC at a
+       chip top around the models (column-r16)
+   * - F2
+     - ``axil_phase``, kept for fabric logic on ``core_clk_out``, would let that logic meet
+       AXI4-Lite port registers that run 20 ps (SS) to 57 ps (FF) early, which is the fault
+       that release 1.1 removes. Its own port register stood in the north band on a
+       cell-heavy tap that a group mean hides.
+     - medium
+     - ``axil_phase`` is no longer a port. It stays the clock root's internal toggle, which
+       feeds the configuration bridge. The AXI4-Lite partner runs on ``axil_clk_out``.
+     - the testbench driving and sampling the AXI4-Lite ports on ``axil_clk_out``, every run
+       (mutants-r2); the sign-off's port budgets, with the ``s_axil_*`` budgets at the
+       AXI4-Lite registers' mean arrival, to which ``make check-clock`` holds
+       ``axil_clk_out`` (column-r16)
 
 The review found these figures sound on recomputation: the set capacity (1,024 words), about
 8,340 cycles for the 32x64x64 product (98% of peak), the overlap of fill and drain with

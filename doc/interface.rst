@@ -1,10 +1,11 @@
 Mealworm-TMT interface
 ======================
 
-The column is seen through three interfaces timed by the forwarded core clock
-``core_clk_out``: a 256-bit AXI4-Stream ingress that carries operand packets to the tiles, a
-256-bit AXI4-Stream egress that returns result packets, and a 32-bit AXI4-Lite slave for the
-settings. The reference clock, the resets and the scan pins complete the column's ports.
+The column is seen through three interfaces: a 256-bit AXI4-Stream ingress that carries
+operand packets to the tiles, a 256-bit AXI4-Stream egress that returns result packets, and a
+32-bit AXI4-Lite slave for the settings. The streams are timed by the forwarded core clock
+``core_clk_out`` and the slave by the forwarded AXI4-Lite clock ``axil_clk_out``. The
+reference clock, the resets and the scan pins complete the column's ports.
 Inside the column, each tile is seen through an ingress link, an egress link and a
 configuration bus.
 
@@ -43,7 +44,7 @@ Column ports
      - 1
      -
      - south
-     - Forwarded core clock, tapped from the clock tree at the mean arrival at the registers
+     - Forwarded core clock, tapped at the mean arrival at the stream port registers
    * - ``s_axis_tdata``
      - in
      - 256
@@ -110,6 +111,12 @@ Column ports
      - core
      - south
      - 1 only on the terminating beat of a cut packet
+   * - ``axil_clk_out``
+     - out
+     - 1
+     -
+     - west
+     - Forwarded AXI4-Lite clock, tapped at the mean arrival at the AXI4-Lite port registers
    * - ``s_axil_awaddr``
      - in
      - 16
@@ -218,12 +225,6 @@ Column ports
      - axil
      - west
      - Interrupt, active high
-   * - ``axil_phase``
-     - out
-     - 1
-     - core
-     - west
-     - High in the core cycle that ends on an ``axil_clk`` rising edge
    * - ``axil_rst_n``
      - in
      - 1
@@ -279,14 +280,16 @@ Column ports
      - west
      - Chain outputs
 
-The clock "axil" is ``axil_clk``, whose rising edges are the rising edges of
-``core_clk_out`` that end a cycle with ``axil_phase`` high.
+The clock "core" is ``core_clk_out`` and the clock "axil" is ``axil_clk_out``, which rises at
+every other rising edge of ``core_clk_out``, ahead of it by the offset given in the
+specification, section Forwarded clocks.
 
 Port timing
 -----------
 
-Port delays count from the mean arrival of the clock at the registers, which is the rising
-edge of ``core_clk_out`` in functional mode. Every input is driven by a
+In functional mode the AXI4-Lite budgets count from the rising edge of ``axil_clk_out`` and
+every other budget from the rising edge of ``core_clk_out``. Each forwarded clock stands for
+the mean clock arrival at its own port registers. Every input is driven by a
 ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF.
 
 .. list-table::
@@ -300,17 +303,17 @@ edge of ``core_clk_out`` in functional mode. Every input is driven by a
      - Output delay
    * - ``s_axis_*``, ``m_axis_*``
      - func
-     - core
+     - ``core_clk_out``
      - 400 ps
      - 450 ps
    * - ``s_axil_*``
      - func
-     - axil
+     - ``axil_clk_out``
      - 1.0 ns
      - 1.0 ns
-   * - ``axil_phase``, ``scan_in``, ``scan_out``
+   * - ``scan_in``, ``scan_out``
      - func
-     - core
+     - ``core_clk_out``
      - 400 ps
      - 450 ps
    * - ``core_rst_n``, ``axil_rst_n``, ``ref_rst_n``
@@ -864,26 +867,45 @@ Ports
      - 0
      - 0
      - 0
-   * - ``axil_phase``
-     - toggles
-     - toggles
-     - no meaning
-     - no meaning
-     - no meaning
    * - ``core_clk_out``
      - runs
      - runs
      - low
      - as the PLL gives it
      - low while the PLL is in reset
+   * - ``axil_clk_out``
+     - runs
+     - runs
+     - low
+     - low
+     - low
 
 The table gives the ports while the reset is in effect. For a relock, the states hold from
 the step given in Relock until the domains are released.
 
+``axil_clk_out`` stops and starts with the PLL-derived reset of the core domain, which
+``ref_rst_n``, a loss of lock and a relock assert and which ``core_rst_n`` and ``axil_rst_n``
+leave alone. That reset holds the toggle that enables the clock gate, and the toggle, which
+has a synchronous reset, acts on it only at a rising edge of the core clock:
+
+* After the reset is asserted, ``axil_clk_out`` gives at most one more pulse, at the first
+  rising edge of ``core_clk_out`` or, when the reset falls close to that edge, at the second.
+  It then stays low. Where the PLL stops its output at the same time, that edge is the first
+  one that the PLL gives when it runs again, while the domains are still held.
+* After the PLL controller releases the domains, the first pulse comes at the fourth rising
+  edge of ``core_clk_out`` (the fifth when the release falls close to an edge), two edges
+  after the core domain's PLL-derived reset has ended, and then one comes at every second
+  edge. The AXI4-Lite domain leaves reset at the second pulse.
+
+The gate's latch holds its enable while the core clock is high, so every pulse of
+``axil_clk_out`` is a whole high phase of ``core_clk_out``, and the gate never gives a short
+pulse. Only a core clock pulse that the PLL itself cuts short, as it loses lock or enters
+reset, can reach ``axil_clk_out`` short, and only in a cycle that the toggle had enabled.
+
 core_rst_n alone
 ~~~~~~~~~~~~~~~~
 
-A change of ``core_rst_n`` takes effect two to three cycles of ``core_clk`` after the pin
+A change of ``core_rst_n`` takes effect two to three cycles of ``core_clk_out`` after the pin
 changes, so a transfer can still complete at the first three rising edges after the pin
 falls. Hold the pin low for at least three cycles. The tiles, the spine, the distributor and
 the collector are reset. The tiles lose their settings, results and armed copies.
@@ -896,10 +918,10 @@ Either way the tile is then in its reset state.
 axil_rst_n alone
 ~~~~~~~~~~~~~~~~
 
-A change of ``axil_rst_n`` takes effect two to three cycles of ``axil_clk`` after the pin
-changes. Hold the pin low for at least three ``axil_clk`` cycles. The slave and IRQ_ENABLE are
-reset, and the tiles and both streams run on. A response that was not yet transferred is
-lost.
+A change of ``axil_rst_n`` takes effect two to three cycles of ``axil_clk_out`` after the pin
+changes. Hold the pin low for at least three ``axil_clk_out`` cycles. The slave and
+IRQ_ENABLE are reset, and the tiles and both streams run on. A response that was not yet
+transferred is lost.
 
 A tile access in flight completes on the core side, and a write takes effect. After the
 reset the slave waits for that access's acknowledge and discards it before it starts the
@@ -971,7 +993,7 @@ First access after a reset
    :widths: 22 78
 
    * - Reset
-     - An access in the first cycle after the reset ends
+     - An access in the first ``axil_clk_out`` cycle after the reset ends
    * - ``core_rst_n``
      - A tile access is served as usual and finds the tile in its reset state. An ingress
        beat is taken once ``s_axis_tready`` rises. A new packet waits in the spine until its
@@ -982,5 +1004,6 @@ First access after a reset
        in flight.
    * - ``ref_rst_n``, loss of lock, relock
      - Both domains start from reset, so no acknowledge is pending and every access is
-       served as usual. PLL_CFG reads its reset value after ``ref_rst_n`` and keeps its value
-       otherwise.
+       served as usual. The first ``axil_clk_out`` cycle after the AXI4-Lite domain's reset
+       ends is the cycle that begins at the second pulse of ``axil_clk_out`` (see Ports).
+       PLL_CFG reads its reset value after ``ref_rst_n`` and keeps its value otherwise.

@@ -409,8 +409,8 @@ Units
        AXI4-Lite domain resets after lock. Before a relock it quiesces the slave and both
        streams.
    * - Clock root
-     - The scan clock multiplexers, the clock gate that gives ``axil_clk``, the forwarded
-       clock buffer and the reset synchronizers.
+     - The scan clock multiplexers, the clock gate that gives ``axil_clk``, the buffers of the
+       two forwarded clocks and the reset synchronizers.
 
 PLL views
 ~~~~~~~~~
@@ -478,24 +478,37 @@ Clocks
      - shift
      - replaces the three clocks above at the multiplexers
    * - ``core_clk_out``
-     - the multiplexed core clock, forwarded to a port
+     - the multiplexed core clock, forwarded to a port through a ``tmt_clock_buffer``
      - 1.0 ns
      - func
-     - tapped at the mean sink arrival, the edge the port budgets count from
+     - tapped at the mean arrival at the stream port registers, the reference of the stream
+       and scan ports
+   * - ``axil_clk_out``
+     - ``axil_clk`` after the gate, forwarded to a port through a ``tmt_clock_buffer``
+     - 2.0 ns
+     - func
+     - tapped at the mean arrival at the AXI4-Lite port registers, the reference of every
+       ``s_axil_*`` port
 
 The core clock is ``test_mode ? scan_clk : clk_out``, selected by a ``tmt_clock_mux`` at the
 PLL output. A second ``tmt_clock_mux`` gives the reference domain
 ``test_mode ? scan_clk : ref_clk``. The AXI4-Lite clock comes from a ``tmt_clock_gate`` whose
 enable is a core-domain toggle register and whose test enable is ``test_mode``, so in shift
-mode it passes every scan pulse. The toggle also drives ``axil_phase``, which is high in the
-core cycle that ends on an ``axil_clk`` rising edge. Only the PLL controller's reset restarts
-the toggle, so ``axil_clk`` and ``axil_phase`` keep running through ``core_rst_n`` and
-``axil_rst_n``. The forwarded clock ``core_clk_out`` is the multiplexed core clock through a
-``tmt_clock_buffer``.
+mode it passes every scan pulse. The toggle (``axil_phase``) is high in the core cycle that
+ends on an ``axil_clk`` rising edge, and it also tells the configuration bridge which core
+cycles those are. It stays inside the column. Only the PLL-derived reset of the core domain
+restarts the toggle, so ``axil_clk`` keeps running through ``core_rst_n`` and ``axil_rst_n``.
+
+The streams and the AXI4-Lite slave each have a forwarded clock of their own, taken where the
+clock of their port registers is taken. ``core_clk_out`` is the multiplexed core clock through
+a ``tmt_clock_buffer``, and ``axil_clk_out`` is ``axil_clk`` after the gate through a second
+``tmt_clock_buffer``. The two are synchronous, and ``axil_clk_out`` rises with every other
+rising edge of ``core_clk_out``. Their offset is given in section Forwarded clocks.
 
 In shift mode all registers run on ``scan_clk``. The shift constraints still name the
 functional clocks, but ``test_mode`` selects the scan clock at both multiplexers, so none of
-them reaches a register.
+them reaches a register. Both forwarded clocks then carry the scan clock through the same
+multiplexer, and ``axil_clk_out`` also passes the gate, which its test enable holds open.
 
 Resets
 ~~~~~~
@@ -629,7 +642,7 @@ M5, and the nets take about 50% of these 583 tracks. Each tile row
 has one pipeline stage on the spine. M7 over the tiles carries only long vertical runs such
 as the clock trunk, since a route on M7 cannot turn into the spine there.
 
-The west edge has 155 signal pins: 115 of AXI4-Lite, ``axil_rst_n``, ``axil_phase``, three
+The west edge has 155 signal pins: 115 of AXI4-Lite, ``axil_rst_n``, ``axil_clk_out``, three
 reference and reset pins, and 35 test pins (``test_mode``, ``scan_en``, ``scan_clk`` and 32
 scan data pins). They must fit the 20 um strip below the ring, because the tiles cover the
 rest of the edge. At two-track pitch on M4 (0.096 um) the strip has 208 slots, of which the pins
@@ -688,7 +701,8 @@ to match the core clock, well inside its 700 ps.
 The 100 ps skew budget covers the registers of both levels. It is shared as 50 ps inside a
 tile (measured from its clock pin), 20 ps between the eight tile clock pins, and 30 ps for
 the taps of the top-level registers and for variation on the trunk. The registers at the
-column's ports are tapped close to the mean arrival, because the port budgets count from it.
+column's ports are tapped close to their group's mean arrival, because each interface's
+budgets count from a forwarded clock balanced to that mean.
 
 The taps are balanced at SS with delay buffers at their heads. The head and gate taps stand
 near the PLL, so most of their delay is a chain of delay buffers where the tiles' clock crosses
@@ -697,18 +711,61 @@ from SS to FF: in column-r14 it put the AXI4-Lite registers 66 ps ahead of the t
 registers at FF. The chain is still cell delay where the tiles' path is largely wire, so the
 gate tap remains early at FF.
 
-Forwarded clock
-^^^^^^^^^^^^^^^
+Forwarded clocks
+^^^^^^^^^^^^^^^^
 
-The port budgets count from the rising edge of ``core_clk_out``, which must therefore arrive
-with the mean clock arrival at the port registers: the registers that the stream ports reach on
-``core_clk``, and the registers that the AXI4-Lite ports reach on ``axil_clk``. The forward tap
-aims midway between the stream registers' tap and the gate tap. The tolerance is 10 ps at SS
-and at FF. An offset of the forwarded clock shifts every port check by the same amount, and
-the budgets carry no allowance for it beyond the clock uncertainty: 10 ps for hold, and 30 ps
-for setup of which 15 ps is the PLL's period jitter. The smaller of the two allowances is the
-tolerance. ``make check-clock`` measures the offset in flat timing, each arrival midway
-between early and late as the budgets take it.
+The budgets of each interface count from the rising edge of its own forwarded clock, which
+must therefore arrive with the mean clock arrival at that interface's port registers. Each
+forwarded clock has a tap of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Clock
+     - Port registers
+     - Tap
+   * - ``core_clk_out``
+     - the registers that the stream ports reach on ``core_clk``
+     - The forward tap, balanced to the mean arrival at the stream port registers alone.
+   * - ``axil_clk_out``
+     - the registers that the AXI4-Lite ports reach on ``axil_clk``
+     - Hangs from the gate tap after its delay chain, at the depth of the AXI4-Lite leaf
+       tree, and is balanced to the mean arrival at the AXI4-Lite port registers.
+
+The tolerance is 10 ps at SS and at FF, for each forwarded clock against its own register
+group. An offset of a forwarded clock shifts every port check of its interface by the same
+amount, and the budgets carry no allowance for it beyond the clock uncertainty: 10 ps for
+hold, and 30 ps for setup of which 15 ps is the PLL's period jitter. The smaller of the two
+allowances is the tolerance. ``make check-clock`` measures both offsets in flat timing, each
+arrival midway between early and late as the budgets take it.
+
+Release 1.0 had one forwarded clock for both interfaces. In make-signoff-r6 ``core_clk_out``
+sat -5.1 ps (SS) and -8.5 ps (FF) from the mean arrival at the stream port registers, but at
++20.3 ps and +56.8 ps from the mean arrival at the AXI4-Lite port registers. The stream port
+registers stand at the foot of the spine, behind the SLVT trunk and H, so their clock path is
+largely wire. The AXI4-Lite port registers stand in the north band beside the clock root,
+behind the multiplexer, the clock gate, the gate tap's delay chain and a leaf tree, so their
+path is cell delay and speeds up more from SS to FF. The two groups are therefore about 25 ps
+apart at SS and 65 ps at FF, and no single forwarded clock can sit within 10 ps of both (run
+record column-taps-r1). The ``axil_clk_out`` tap shares the gate and its chain with the
+AXI4-Lite registers and differs from their path only in its leaf and its port wire, so it
+tracks them at both corners. The clock tree, global route and ECO stages trim each forwarded
+clock by the masters of its last buffers, choosing the set whose worse offset over SS and FF is
+least. In flat timing of column-r16 (``make check-clock``) ``core_clk_out`` was -0.5 ps (SS) and
+-1.1 ps (FF) from the mean arrival at the stream port registers, and ``axil_clk_out`` +6.5 ps
+and -0.4 ps from the mean arrival at the AXI4-Lite port registers.
+
+The AXI4-Lite partner in the fabric must run on ``axil_clk_out``. Release 1.1 removes the
+``axil_phase`` port. Its only use was to let fabric logic on ``core_clk_out`` find the
+``axil_clk`` edges, and such logic would meet the AXI4-Lite port registers 20 ps (SS) to 57 ps
+(FF) early.
+
+The two forwarded clocks are synchronous but not aligned, since each follows its own register
+group. In flat timing of column-r16 ``axil_clk_out`` leads ``core_clk_out`` by 15.3 ps at SS
+and 62.0 ps at FF, each arrival midway between early and late. The chip-top SDC of the hand-off gives ``axil_clk_out`` its
+early and late latency against ``core_clk_out`` at each corner, so that the chip times fabric
+paths between logic on the two clocks with this offset.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -893,10 +950,11 @@ cases that the reference model (``model/tmt_ref.py``) writes into ``tests/cases`
        access after a relock, and a loss of lock forced through the ``tmt_pll_sim`` package.
 
 The core clock runs at 1.0 GHz (reference of 100 MHz times 10), ``axil_clk`` at 500 MHz, and
-the scan clock is not toggled in functional runs.
+the scan clock is not toggled in functional runs. The testbench must drive and sample the
+AXI4-Lite ports on ``axil_clk_out`` and every other port on ``core_clk_out``.
 
-Every run also checks that outputs change only just after a rising edge of
-``core_clk_out``, that every tile register read is 0 outside the register's defined bits,
+Every run also checks that outputs change only just after a rising edge of their forwarded
+clock, that every tile register read is 0 outside the register's defined bits,
 and that the ``fill_err`` bit of every tile matches the fills it was sent.
 
 Mutants that no test can catch
@@ -910,14 +968,15 @@ does not finish on the column, and the reasoning is given here instead.
   register holds its value through a feedback path, so the mutated bit toggles in every cycle
   after a load. It reads 1 in the first cycle after the load, 0 in the second, and so on. The
   configuration spine carries 16 bits, so the bit is always loaded with 0. The bridge sends a
-  request only in a cycle with ``axil_phase`` high, and a tile acknowledges exactly two cycles
-  after its request, so the acknowledge of a tile in row r reaches the bridge
-  4 + 2·(3 - r) core cycles after the request. That is an even number, so the load falls on an
-  ``axil_clk`` edge and the slave reads the register at the next one, two core cycles later,
-  where the bit reads 0. A reset can only drop an acknowledge, and only the PLL controller's
-  reset restarts the divider, so no input sequence moves the load to the other phase. Only with
-  ``test_mode`` high, where ``axil_clk`` passes every core pulse, would the slave read the bit
-  one cycle after the load, and no functional operation is specified in that mode.
+  request only in a cycle with the clock root's toggle ``axil_phase`` high, and a tile
+  acknowledges exactly two cycles after its request, so the acknowledge of a tile in row r
+  reaches the bridge 4 + 2·(3 - r) core cycles after the request. That is an even number, so
+  the load falls on an ``axil_clk`` edge and the slave reads the register at the next one, two
+  core cycles later, where the bit reads 0. A reset can only drop an acknowledge, and only the
+  PLL controller's reset restarts the divider, so no input sequence moves the load to the other
+  phase. Only with ``test_mode`` high, where ``axil_clk`` passes every core pulse, would the
+  slave read the bit one cycle after the load, and no functional operation is specified in
+  that mode.
 * ``product_last`` held at 1 in the result load of MAC column 0. The result register is then
   written at every valid step instead of only at the last step of an output. A load marks all
   four result registers full, and the requantizer always takes the lowest-numbered full
