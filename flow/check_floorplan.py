@@ -163,6 +163,34 @@ class Checker:
         self.result("pin_sides", not wrong, f"{len(wrong)} pins on the wrong side" +
                     (f", first {wrong[0]}" if wrong else ""))
 
+    # AXI4-Lite clock among the AXI4-Lite pins
+    # The group's span runs from its southmost to its northmost pin, axil_rst_n included, and reaches past each end by
+    # the widest gap between neighbouring pins, since the floorplan puts axil_clk_out first in the group.
+    def check_axil_clock_pin(self):
+        clock = self.block.findBTerm("axil_clk_out")
+        group = [bterm for bterm in self.signal_bterms()
+                 if bterm.getName().startswith("s_axil_") or bterm.getName() == "axil_rst_n"]
+        if clock is None or self.pin_box(clock) is None or not group:
+            self.result("axil_clk_out_pin", False, f"axil_clk_out {'unplaced' if clock else 'missing'}, "
+                        f"{len(group)} AXI4-Lite pins")
+            return
+
+        def centre(bterm):
+            box = self.pin_box(bterm)
+            return (box.yMin() + box.yMax()) / 2
+
+        places = sorted(centre(bterm) for bterm in group if self.pin_side(bterm) == "west")
+        if len(places) != len(group) or len(places) < 2:
+            self.result("axil_clk_out_pin", False, f"{len(places)} of {len(group)} AXI4-Lite pins on the west edge")
+            return
+        gap = max(upper - lower for lower, upper in zip(places, places[1:]))
+        low, high = places[0] - gap, places[-1] + gap
+        side = self.pin_side(clock)
+        place = centre(clock)
+        self.result("axil_clk_out_pin", side == "west" and low <= place <= high,
+                    f"axil_clk_out {side} at y {self.um(place):.3f} um, AXI4-Lite span {self.um(low):.3f} to "
+                    f"{self.um(high):.3f} um ({len(group)} pins, widest gap {self.um(gap):.3f} um)")
+
     # SRAM pairs face each other across their pin channel
     def check_tile_macros(self):
         banks = {}
@@ -457,6 +485,7 @@ def main():
     if args.level == "tile":
         checker.check_tile_macros()
     else:
+        checker.check_axil_clock_pin()
         checker.check_column_macros()
     checker.check_scan()
     checker.check_layers(routing)

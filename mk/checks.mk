@@ -50,8 +50,12 @@ define check_rejects
 	@echo "check-faults: $(1) rejected $(2)"
 endef
 
+# A late forwarded clock must be rejected on its offset, not on a missing figure.
+LATE_FORWARD_CAUSE := +[0-9.]* ps from the mean arrival
+
 check-faults:
-	@mkdir -p $(CHECK_FAULTS)/flat/parasitics $(CHECK_FAULTS)/clock $(CHECK_FAULTS)/forward $(CHECK_FAULTS)/ir $(CHECK_FAULTS)/slvt
+	@mkdir -p $(CHECK_FAULTS)/flat/parasitics $(CHECK_FAULTS)/clock $(CHECK_FAULTS)/forward $(CHECK_FAULTS)/forward-axil \
+	  $(CHECK_FAULTS)/ir $(CHECK_FAULTS)/slvt
 	@python3 flow/check/faults.py cut-spef $(CHECK_COLUMN_PARASITICS)/SS.spef $(CHECK_FAULTS)/flat/parasitics/SS.spef
 	$(call check_rejects,flat,a cut column SPEF,unannotated drivers,python3 flow/check/flat.py \
 	  --out $(CHECK_FAULTS)/flat $(CHECK_TIMING_INPUTS) --column-parasitics $(CHECK_FAULTS)/flat/parasitics \
@@ -62,9 +66,13 @@ check-faults:
 	@python3 flow/check/faults.py late-clock $(CHECK_FUNC_SDC) $(CHECK_FAULTS)/clock/func.sdc
 	$(call check_rejects,clock,an SRAM clock pin made late,u_tile7/,python3 flow/check/clock.py \
 	  --out $(CHECK_FAULTS)/clock $(CHECK_TIMING_INPUTS) --sdc func=$(CHECK_FAULTS)/clock/func.sdc --corners SS)
-	@python3 flow/check/faults.py late-forward $(CHECK_FUNC_SDC) $(CHECK_FAULTS)/forward/func.sdc
-	$(call check_rejects,clock,a forwarded clock made late,core_clk_out,python3 flow/check/clock.py \
+	@python3 flow/check/faults.py late-forward --port core_clk_out $(CHECK_FUNC_SDC) $(CHECK_FAULTS)/forward/func.sdc
+	$(call check_rejects,clock,a late core_clk_out,core_clk_out $(LATE_FORWARD_CAUSE),python3 flow/check/clock.py \
 	  --out $(CHECK_FAULTS)/forward $(CHECK_TIMING_INPUTS) --sdc func=$(CHECK_FAULTS)/forward/func.sdc --corners SS)
+	@python3 flow/check/faults.py late-forward --port axil_clk_out $(CHECK_FUNC_SDC) $(CHECK_FAULTS)/forward-axil/func.sdc
+	$(call check_rejects,clock,a late axil_clk_out,axil_clk_out $(LATE_FORWARD_CAUSE),python3 flow/check/clock.py \
+	  --out $(CHECK_FAULTS)/forward-axil $(CHECK_TIMING_INPUTS) --sdc func=$(CHECK_FAULTS)/forward-axil/func.sdc \
+	  --corners SS)
 	@python3 flow/check/faults.py over-drop $(CHECK_TILE_REPORT) $(CHECK_FAULTS)/ir/tile_report.json
 	$(call check_rejects,ir,a tile report with an over-limit VDD drop,VDD drop,python3 flow/check/ir.py \
 	  --tile-report $(CHECK_FAULTS)/ir/tile_report.json --column-report $(CHECK_COLUMN_REPORT))

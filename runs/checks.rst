@@ -19,7 +19,8 @@ static IR drop of both levels added per rail, and the SLVT share of each level. 
    * - ``check-clock``
      - the clock arrivals tabulated by the functional sessions of ``check-flat``
      - insertion from ``u_pll/clk_out`` over 600 ps (``core_clk``) or 700 ps (``axil_clk``), or skew over 100 ps
-       across both clocks, at SS
+       across both clocks, at SS; a forwarded clock more than 10 ps from the mean arrival at its own port
+       registers, at SS or FF; a missing or unparsed row, or a corner left out
    * - ``check-ir``
      - the ``ir`` items ``drop/VDD``, ``drop/VSS`` and ``drop/VDDA`` of both levels' ``report.json``
      - a rail whose drops add to more than 12.6 mV (2% of 0.63 V), a missing report, check or item
@@ -113,6 +114,111 @@ cause, as it should::
    clock:   latest   1283.7 ps  u_tile7/g_set[0].u_bank_set.g_bank[0].u_sram.u_memory/clk (fakeram_256x64)
    CHECK FAIL clock: func SS: core_clk insertion 1283.7 ps at u_tile7/g_set[0].u_bank_set.g_bank[0].u_sram.u_memory/clk over 600 ps (and 1 more)
 
+Forwarded clocks
+----------------
+
+Each forwarded clock is judged against its own register group only: ``core_clk_out`` against the registers that
+the stream ports reach, on ``core_clk``, and ``axil_clk_out`` against the registers that the ``s_axil_*`` ports
+reach, on ``axil_clk``. Every time is midway between the early and the late arrival of the rising edge. The check
+also prints the offset of ``axil_clk_out`` from ``core_clk_out`` (the first less the second) at SS and at FF, and
+fails where either figure is missing at either corner.
+
+OpenSTA stops a clock at a port where another clock is generated, so each port is read on its own generated clock,
+whose source latency is the carried clock's arrival at the port. This was tried on a small hand-made netlist (one
+buffer from the core clock root to ``core_clk_out``, one from the clock gate's output to ``axil_clk_out``) before
+the new column existed. Only the generated clock reached each port, at 59.94 ps and 51.56 ps, equal to the carried
+clocks at the buffer outputs, and the late forwarded clock fault (60 ps on the net of ``axil_clk_out``) moved the
+port to 111.56 ps. With a wrong net name the fault stops the session instead of planting nothing.
+
+Before the build, the check ran on hand-made session folders (a few register arrivals and two port rows at each
+corner). Every bad table failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Last line
+   * - good, 24 ps between the groups at SS and 65 ps at FF
+     - ``CHECK PASS clock``, with ``axil_clk_out less core_clk_out: -24.0 ps`` at SS and ``-63.0 ps`` at FF
+   * - ``axil_clk_out`` 61 ps late at SS
+     - ``func SS: axil_clk_out +63.0 ps from the mean arrival at the axil port registers, over 10 ps``
+   * - ``core_clk_out`` 213 ps late at FF
+     - ``func FF: core_clk_out +214.0 ps from the mean arrival at the stream port registers, over 10 ps``
+   * - no ``axil_clk_out`` row at FF
+     - ``func FF: 0 arrivals at axil_clk_out in .../func_FF/forward.tsv, one finite expected (and 1 more)``
+   * - a port row without its time
+     - ``func SS: 1 unparsed lines in .../func_SS/forward.tsv, first line 9 ...``
+   * - a time that is not a number, or ``inf``
+     - an unparsed line, or ``1 arrivals at axil_clk_out ..., one finite expected``
+   * - two ``axil_clk_out`` rows
+     - ``func SS: 2 arrivals at axil_clk_out ..., one finite expected``
+   * - ``axil_clk_out`` read on ``core_clk``, or an ``axil_phase`` row
+     - an unparsed line
+   * - the SS session only
+     - ``func FF: no session, so neither forwarded clock is judged at FF``
+
+The good table also shows that a ``core_clk_out`` 26 ps from the AXI4-Lite registers passes, since only the
+stream port registers bind it now. The hand-made folders were scratch files and are not committed.
+
+The first build with ``axil_clk_out``, column-r16 on tile-r15 (the tile and column finals, each timed by ``signoff run
+--only timing`` into a scratch folder, whose netlists and parasitics the check read) passed. Only the generated
+clock reached each port, in both sessions::
+
+   make check-clock CHECK_TILE=/var/cache/check-dev/signoff/tile CHECK_COLUMN=/var/cache/check-dev/signoff/column CHECK_BUILD=/var/cache/check-dev/check
+
+   flat: forwarded_axil_clk_out on axil_clk_out, clocks at the port axil_clk_out
+   clock: func SS core_clk_out at 498.7 ps (as core_clk_out), stream port registers on core_clk 490.8 to 511.5 ps over 534 pins, mean 499.2 ps, offset -0.5 ps, tolerance 10 ps
+   clock: func SS axil_clk_out at 483.4 ps (as axil_clk_out), axil port registers on axil_clk 473.1 to 482.6 ps over 63 pins, mean 476.9 ps, offset +6.5 ps, tolerance 10 ps
+   clock: func FF core_clk_out at 356.8 ps (as core_clk_out), stream port registers on core_clk 352.1 to 362.8 ps over 534 pins, mean 357.8 ps, offset -1.1 ps, tolerance 10 ps
+   clock: func FF axil_clk_out at 294.8 ps (as axil_clk_out), axil port registers on axil_clk 291.9 to 299.9 ps over 63 pins, mean 295.3 ps, offset -0.4 ps, tolerance 10 ps
+   clock: func SS axil_clk_out less core_clk_out: -15.3 ps
+   clock: func FF axil_clk_out less core_clk_out: -62.0 ps
+   CHECK PASS clock
+
+.. list-table::
+   :header-rows: 1
+
+   * - Forwarded clock
+     - Registers
+     - Offset at SS
+     - Offset at FF
+   * - ``core_clk_out``
+     - 534 stream port registers
+     - -0.5 ps
+     - -1.1 ps
+   * - ``axil_clk_out``
+     - 63 AXI4-Lite port registers
+     - +6.5 ps
+     - -0.4 ps
+
+``axil_clk_out`` leads ``core_clk_out`` by 15.3 ps at SS and 62.0 ps at FF. Insertion was 519.8 to 576.5 ps on
+``core_clk`` and 504.5 to 515.1 ps on ``axil_clk`` at SS, and skew 72.0 ps. Skew at FF (109.5 ps, from
+``relock_value[5]_reg`` to a tile SRAM) is over 100 ps and recorded only.
+
+Floorplan rule for axil_clk_out
+-------------------------------
+
+``flow/check_floorplan.py`` holds ``axil_clk_out`` to the west edge and to the span of the AXI4-Lite pins
+(``s_axil_*`` and ``axil_rst_n``), widened at each end by the widest gap between neighbouring pins of the group,
+since the floorplan places ``axil_clk_out`` first, north of ``axil_rst_n``. The pin-side rule alone expects every
+pin that is not a stream pin or ``core_clk_out`` on the west edge, so it cannot see a clock pin among the wrong
+group. On the placed column of the new design (``build/column/4_place.odb``, copied to a scratch folder) every rule
+passed::
+
+   check_floorplan: PASS pin_sides: 0 pins on the wrong side
+   check_floorplan: PASS axil_clk_out_pin: axil_clk_out west at y 553.596 um, AXI4-Lite span 542.364 to 553.596 um (116 pins, widest gap 0.096 um)
+   check_floorplan: PASS column, 0 failed
+
+The routed column (``build/column/final.odb``) gave the same ``axil_clk_out_pin`` line and passed every rule.
+The bad inputs were two copies of that database with the pin of ``axil_clk_out`` moved on the west edge: one slot
+north into the gap before the test pins, and in among the test pins next to ``scan_in[0]``. Both passed the
+pin-side rule and failed the new one::
+
+   check_floorplan: FAIL axil_clk_out_pin: axil_clk_out west at y 553.692 um, AXI4-Lite span 542.364 to 553.596 um (116 pins, widest gap 0.096 um)
+   check_floorplan: FAIL column, 1 failed
+   check_floorplan: FAIL axil_clk_out_pin: axil_clk_out west at y 557.100 um, AXI4-Lite span 542.364 to 553.596 um (116 pins, widest gap 0.096 um)
+   check_floorplan: FAIL column, 1 failed
+
 IR sum
 ------
 
@@ -172,6 +278,14 @@ non-zero with the expected cause on its last line.
      - 553.8 ps at the SRAM clock pin, 575.8 ps worst
      - 700 ps on the net into that pin (735 ps derated)
      - 1,283.7 ps insertion
+   * - clock
+     - ``core_clk_out`` -0.5 ps from the stream port registers at SS
+     - 60 ps on the net into ``core_clk_out``
+     - +58.7 ps
+   * - clock
+     - ``axil_clk_out`` +6.5 ps from the AXI4-Lite port registers at SS
+     - 60 ps on the net into ``axil_clk_out``
+     - +65.7 ps
    * - ir
      - VDD 6.68 mV
      - tile VDD drop 13.0 mV
@@ -241,9 +355,26 @@ With only the tile's outputs given (``make -k checks CHECK_TILE=build/signoff-ro
 the tile's figures where it could and failed on the missing column outputs, for example
 ``CHECK FAIL flat: missing input build/signoff/column/layout/final.v``.
 
+On the first build with axil_clk_out, with the same inputs as ``check-clock`` above, each forwarded clock fault
+ran one SS session and was rejected on its own offset. ``check-faults`` now asks for the ``+`` sign and the words
+of the offset fault, so that a missing row is not taken for the planted cause::
+
+   CHECK FAIL clock: func SS: core_clk_out +58.7 ps from the mean arrival at the stream port registers, over 10 ps (and 1 more)
+   check-faults: clock rejected a late core_clk_out
+   CHECK FAIL clock: func SS: axil_clk_out +65.7 ps from the mean arrival at the axil port registers, over 10 ps (and 1 more)
+   check-faults: clock rejected a late axil_clk_out
+
+The further fault is the FF corner that these runs leave out. The flat faults and the late SRAM clock pin were
+rejected as before (9,566 unannotated drivers, 2 unconstrained lock synchronizer stages, 1,287.2 ps insertion).
+``check-faults`` then stopped at the IR fault, because the timing-only reports hold no ``ir`` check, and it ended
+with ``make exit 2``. The SLVT fault's two steps were run by hand after it and were rejected
+(``CHECK FAIL slvt: tile: SLVT 40.0% of 25144 cells over 32%``).
+
 Not run
 -------
 
 Only the flat timing, clock and SLVT checks have run on the routed column, on a sign-off run that was still going.
-Its IR sum has not run, and ``check-faults`` has run on the development inputs only. The development column's
+Its IR sum has not run, and ``check-faults`` has run on the development inputs only. On the first build with
+``axil_clk_out`` only ``check-clock``, ``check-faults`` up to its IR fault, the SLVT fault and the floorplan check
+ran. ``check-flat``, ``check-ir``, ``check-slvt`` and the IR fault were not run there. The development column's
 inputs, including the hand-added ``pll_clk`` net, are scratch files in ``build/check-dev`` and are not committed.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock insertion delay and skew across the column and its tiles"""
+"""Clock insertion, skew and forwarded clocks across the column and its tiles"""
 
 import argparse
 import math
@@ -14,66 +14,105 @@ SKEW_LIMIT = 100.0
 GROUP = ("core_clk", "axil_clk")
 JUDGED_CORNER = "SS"
 
-# The specification's tolerance on the forwarded clock (ps): core_clk_out against the mean arrival at the port
-# registers, judged at every corner. Each port group's registers are read on the clock that its budgets name.
+# The specification's tolerance on the forwarded clocks (ps), at SS and at FF: each against the mean arrival at its own
+# port registers. A forwarded clock's registers are read on the clock whose budgets it carries, and its port on that
+# clock or on its own clock generated there, which has that clock's arrival at the port as its source latency.
 FORWARD_TOLERANCE = 10.0
-FORWARD_GROUPS = {"stream": "core_clk", "axil": "axil_clk"}
+FORWARD_CORNERS = ("SS", "FF")
+FORWARDED = {"core_clk_out": ("stream", "core_clk"), "axil_clk_out": ("axil", "axil_clk")}
+GROUP_CLOCKS = dict(FORWARDED.values())
+
+# The offset between the forwarded clocks is reported as the first's arrival less the second's.
+OFFSET = ("axil_clk_out", "core_clk_out")
 
 
 def read_table(path):
-    """Latest rise arrival of each clock at each register and SRAM clock pin, and the pins where a clock is ideal."""
+    """Latest rise arrival of each clock at each register and SRAM clock pin, the pins where a clock is ideal, and
+    the lines that do not parse."""
     latest = {}
     ideal = set()
+    unparsed = []
     with open(path) as handle:
-        for line in handle:
-            pin, master, clock, kind, time = line.rstrip("\n").split("\t")
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                pin, master, clock, kind, time = fields
+                time = float(time)
+            except ValueError:
+                unparsed.append(f"line {number} {line.strip()!r}")
+                continue
             key = (clock, pin, master)
-            latest[key] = max(float(time), latest.get(key, float("-inf")))
+            latest[key] = max(time, latest.get(key, float("-inf")))
             if kind != "prop":
                 ideal.add(pin)
     arrivals = {}
     for (clock, pin, master), time in latest.items():
         arrivals.setdefault(clock, []).append((time, pin, master))
-    return arrivals, sorted(ideal)
+    return arrivals, sorted(ideal), unparsed
 
 
 def read_forward(path):
-    """The core clock's arrival at core_clk_out, and each port group's register arrivals on its clock."""
-    port = None
+    """Each forwarded clock's arrivals at its port, each port group's register arrivals on its clock, and the lines
+    that do not parse."""
+    ports = {}
     groups = {}
+    unparsed = []
     with open(path) as handle:
-        for line in handle:
-            group, pin, clock, time = line.rstrip("\n").split("\t")
-            if group == "port" and clock in ("core_clk", "core_clk_out"):
-                port = float(time)
-            elif FORWARD_GROUPS.get(group) == clock:
-                groups.setdefault(group, []).append((float(time), pin))
-    return port, groups
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                group, pin, clock, time = fields
+                time = float(time)
+            except ValueError:
+                unparsed.append(f"line {number} {line.strip()!r}")
+                continue
+            if group == "port" and pin in FORWARDED and clock in (FORWARDED[pin][1], pin):
+                ports.setdefault(pin, []).append((time, clock))
+            elif group in GROUP_CLOCKS:
+                if GROUP_CLOCKS[group] == clock:
+                    groups.setdefault(group, []).append((time, pin))
+            else:
+                unparsed.append(f"line {number} {line.strip()!r}")
+    return ports, groups, unparsed
 
 
 def judge_forward(session, faults):
-    """Compare core_clk_out with the mean arrival at each group's port registers."""
+    """Compare each forwarded clock with the mean arrival at its own port registers, and return the arrivals."""
     table = os.path.join(session.folder, "forward.tsv")
     if not os.path.isfile(table):
         faults.append(f"{session.name}: no forwarded clock table {table}")
-        return
-    port, groups = read_forward(table)
-    if port is None or not math.isfinite(port):
-        faults.append(f"{session.name}: no core_clk arrival at core_clk_out in {table}")
-        return
-    for group, clock in FORWARD_GROUPS.items():
+        return {}
+    ports, groups, unparsed = read_forward(table)
+    if unparsed:
+        faults.append(f"{session.name}: {len(unparsed)} unparsed lines in {table}, first {unparsed[0]}")
+        return {}
+
+    found = {}
+    for port, (group, clock) in FORWARDED.items():
+        rows = ports.get(port, [])
+        if len(rows) != 1 or not math.isfinite(rows[0][0]):
+            faults.append(f"{session.name}: {len(rows)} arrivals at {port} in {table}, one finite expected")
+            continue
+        arrival, measured = rows[0]
         arrivals = sorted(groups.get(group, []))
         if not arrivals:
             faults.append(f"{session.name}: no {group} port register on {clock} in {table}")
             continue
+        broken = [pin for time, pin in arrivals if not math.isfinite(time)]
+        if broken:
+            faults.append(f"{session.name}: no finite {clock} arrival at {len(broken)} {group} port registers, "
+                          f"{broken[0]}")
+            continue
+        found[port] = arrival
         mean = sum(time for time, _ in arrivals) / len(arrivals)
-        offset = port - mean
-        print(f"clock: {session.name} core_clk_out at {port:.1f} ps, {group} port registers on {clock} "
+        offset = arrival - mean
+        print(f"clock: {session.name} {port} at {arrival:.1f} ps (as {measured}), {group} port registers on {clock} "
               f"{arrivals[0][0]:.1f} to {arrivals[-1][0]:.1f} ps over {len(arrivals)} pins, mean {mean:.1f} ps, "
               f"offset {offset:+.1f} ps, tolerance {FORWARD_TOLERANCE:.0f} ps")
         if abs(offset) > FORWARD_TOLERANCE:
-            faults.append(f"{session.name}: core_clk_out {offset:+.1f} ps from the mean arrival at the {group} port "
+            faults.append(f"{session.name}: {port} {offset:+.1f} ps from the mean arrival at the {group} port "
                           f"registers, over {FORWARD_TOLERANCE:.0f} ps")
+    return found
 
 
 def level(pin):
@@ -96,6 +135,7 @@ def main():
         return 1
 
     faults = []
+    forwarded = {}
     for session in found:
         judged = session.corner == JUDGED_CORNER
         note = "" if judged else " (for the record)"
@@ -104,7 +144,10 @@ def main():
         if session_faults or not os.path.isfile(table):
             faults += session_faults or [f"{session.name}: no clock table {table}"]
             continue
-        arrivals, ideal = read_table(table)
+        arrivals, ideal, unparsed = read_table(table)
+        if unparsed:
+            faults.append(f"{session.name}: {len(unparsed)} unparsed lines in {table}, first {unparsed[0]}")
+            continue
         print(f"clock: {session.name}{note}: {figures['clock_pins'][0]} register and SRAM clock pins")
         if ideal:
             faults.append(f"{session.name}: ideal clock at {len(ideal)} pins, {' '.join(ideal[:3])}")
@@ -147,7 +190,20 @@ def main():
         if judged and skew > SKEW_LIMIT:
             faults.append(f"{session.name}: skew {skew:.1f} ps over {SKEW_LIMIT:.0f} ps "
                           f"({group[0][1]} to {group[-1][1]})")
-        judge_forward(session, faults)
+        forwarded[session.corner] = judge_forward(session, faults)
+
+    # report the offset between the forwarded clocks
+    first, second = OFFSET
+    for corner in FORWARD_CORNERS:
+        if corner not in args.corners:
+            faults.append(f"func {corner}: no session, so neither forwarded clock is judged at {corner}")
+            continue
+        times = forwarded.get(corner, {})
+        missing = [port for port in OFFSET if port not in times]
+        if missing:
+            faults.append(f"func {corner}: no offset of {first} from {second}, no figure for {' or '.join(missing)}")
+            continue
+        print(f"clock: func {corner} {first} less {second}: {times[first] - times[second]:+.1f} ps")
 
     if not any(session.corner == JUDGED_CORNER for session in found):
         faults.append(f"no {JUDGED_CORNER} session")

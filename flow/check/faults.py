@@ -11,7 +11,7 @@ import sys
 # SRAM clock pin pushed late in the clock fault, and by how much (ps)
 LATE_PIN_DELAY = 700
 
-# Delay added on the forwarded clock's port net in the forwarded clock fault (ps)
+# Delay added on a forwarded clock's port net in the forwarded clock faults (ps)
 LATE_FORWARD_DELAY = 60
 
 # VDD drop written into the copied report (mV), over 2% of 0.63 V on its own
@@ -62,26 +62,34 @@ set_false_path -to [get_cells *lock_sync*first_stage_reg]
     print(f"faults: {target}: copy of {source} with the lock synchronizers untimed")
 
 
-def late_forward(source, target):
-    """Append to a copy of the constraints a net delay that makes core_clk_out late against its port registers."""
+def late_forward(source, target, port):
+    """Append to a copy of the constraints a net delay that makes a forwarded clock late against its port registers."""
     shutil.copyfile(source, target)
     with open(target, "a") as handle:
         handle.write(f"""
-# Deliberate fault for the clock check: core_clk_out made {LATE_FORWARD_DELAY} ps late
-foreach pin [get_pins -of_objects [get_nets core_clk_out]] {{
+# Deliberate fault for the clock check: {port} made {LATE_FORWARD_DELAY} ps late
+set late_drivers 0
+foreach pin [get_pins -of_objects [get_nets {port}]] {{
   if {{[get_property $pin direction] eq "output"}} {{
-    set_assigned_delay -net -from $pin -to [get_ports core_clk_out] {LATE_FORWARD_DELAY}
-    puts "flat: fault late_forward from [get_full_name $pin]"
+    set_assigned_delay -net -from $pin -to [get_ports {port}] {LATE_FORWARD_DELAY}
+    puts "flat: fault late_forward {port} from [get_full_name $pin]"
+    incr late_drivers
   }}
 }}
+# Stop the session where the port's net has no driver, so that the fault is never planted in name only.
+if {{!$late_drivers}} {{
+  error "fault: no driver found on the net of {port}"
+}}
 """)
-    print(f"faults: {target}: copy of {source} with core_clk_out {LATE_FORWARD_DELAY} ps late")
+    print(f"faults: {target}: copy of {source} with {port} {LATE_FORWARD_DELAY} ps late")
 
 
 def over_drop(source, target):
     """Copy a sign-off report with its worst VDD drop raised past the whole budget of both levels."""
     with open(source) as handle:
         report = json.load(handle)
+    if "ir" not in report.get("checks", {}):
+        sys.exit(f"faults: no ir check in {source}, so there is no VDD drop to raise")
     for item in report["checks"]["ir"]["items"]:
         if item["name"] == "drop/VDD":
             item["text"] = re.sub(r"\d+(\.\d+)? mV", f"{OVER_DROP_MV} mV", item["text"], count=1)
@@ -112,10 +120,13 @@ def slvt_netlist(source, target, share):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("kind", choices=["cut-spef", "untime-lock", "late-clock", "late-forward", "over-drop", "slvt-netlist"])
+    parser.add_argument("kind", choices=["cut-spef", "untime-lock", "late-clock", "late-forward", "over-drop",
+                                         "slvt-netlist"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--share", type=float, default=40.0, help="SLVT share of the renamed netlist (%)")
+    parser.add_argument("--port", choices=["core_clk_out", "axil_clk_out"], default="core_clk_out",
+                        help="forwarded clock made late")
     args = parser.parse_args()
 
     if not os.path.isfile(args.source):
@@ -128,7 +139,7 @@ def main():
     elif args.kind == "late-clock":
         late_clock(args.source, args.target)
     elif args.kind == "late-forward":
-        late_forward(args.source, args.target)
+        late_forward(args.source, args.target, args.port)
     elif args.kind == "over-drop":
         over_drop(args.source, args.target)
     else:

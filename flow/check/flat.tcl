@@ -93,7 +93,7 @@ foreach name [lrange $unannotated 0 19] {
 }
 
 # list endpoints without a check
-# OpenSTA lists the inputs that only a set_max_delay bounds, and the forwarded clock's port, so those are let through.
+# OpenSTA lists the inputs that only a set_max_delay bounds, and the forwarded clocks' ports, so those are let through.
 sta::redirect_file_begin $session/check_setup.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock
 sta::redirect_file_end
@@ -170,20 +170,33 @@ foreach pin [all_registers -clock_pins] {
 close $table
 puts "flat: clock_pins $pins"
 
-# tabulate the forwarded clock and the port registers
-# Each time is midway between the early and the late arrival of the rising edge, as the port budgets take it: the
-# core clock at core_clk_out, and each clock at the registers that the stream and AXI4-Lite ports reach.
+# tabulate the forwarded clocks and the port registers
+# Each time is midway between the early and the late arrival of the rising edge, as the port budgets take it: each
+# forwarded clock at its own port on the clock whose budgets it carries, and each clock at the registers that the
+# stream and AXI4-Lite ports reach.
 if {$mode eq "func"} {
   set register_clocks {}
   foreach pin [all_registers -clock_pins] {
     dict set register_clocks [get_full_name [$pin instance]] $pin
   }
   set table [open $session/forward.tsv w]
-  set port_pin [sta::get_port_pin_error pin [get_ports core_clk_out]]
-  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$port_pin vertices] 0] rise] {
-    dict for {at time} $corners {
-      puts $table [join [list port core_clk_out $clock [format %.2f [sta::time_sta_ui $time]]] \t]
+  # OpenSTA stops a master clock at a port where a clock is generated, and gives the generated clock the master's
+  # arrival there as its source latency. The port's own clock stands in where the clock it carries is stopped.
+  foreach {port carried} {core_clk_out core_clk axil_clk_out axil_clk} {
+    set port_pin [sta::get_port_pin_error pin [get_ports $port]]
+    set arrivals [::clock_arrival::at_vertex [lindex [$port_pin vertices] 0] rise]
+    set measured none
+    foreach clock [list $port $carried] {
+      if {[dict exists $arrivals $clock]} {
+        set measured $clock
+      }
     }
+    if {$measured ne "none"} {
+      dict for {at time} [dict get $arrivals $measured] {
+        puts $table [join [list port $port $measured [format %.2f [sta::time_sta_ui $time]]] \t]
+      }
+    }
+    puts "flat: forwarded_$port on $measured, clocks at the port [lsort [dict keys $arrivals]]"
   }
   set port_groups {
     stream {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tdest[*] m_axis_tready s_axis_tready m_axis_tdata[*]
