@@ -20,7 +20,7 @@ define handoff_run
 	@$(2) > $(HANDOFF_WORK)/$(1).log 2>&1 || { tail -n 30 $(HANDOFF_WORK)/$(1).log; echo "handoff: $(1) failed, log in $(HANDOFF_WORK)/$(1).log"; exit 1; }
 endef
 
-.PHONY: handoff handoff-check pll-views
+.PHONY: handoff handoff-check handoff-faults pll-views
 
 # the PLL views from their generator, which sign-off compares with the committed ones
 pll-views:
@@ -37,7 +37,7 @@ handoff: $(HANDOFF_SOURCES) pll-views
 	cp $(HANDOFF_WORK)/tmt_column.v $(HANDOFF_WORK)/tmt_column_phys.v $(HANDOFF_DIR)/column/
 	python3 flow/column/handoff.py lef $(HANDOFF_WORK)/tmt_column_abstract.lef $(HANDOFF_WORK)/tmt_column_shapes.txt \
 	  $(HANDOFF_DIR)/column/tmt_column.lef
-# timing models, one corner a session
+# timing models, late and early, and the forwarded clocks' edges, one corner a session
 	@for corner in SS TT FF; do \
 	  echo "handoff: liberty $$corner"; \
 	  COLUMN_BUILD=build/column TILE_VIEWS=build/tile/views THREADS=$(HANDOFF_THREADS) HANDOFF_CORNER=$$corner \
@@ -48,9 +48,12 @@ handoff: $(HANDOFF_SOURCES) pll-views
 	done
 # The kit has one set of extraction rules, so every corner gets the flow's one extraction.
 	for corner in SS TT FF; do cp build/column/final.spef $(HANDOFF_DIR)/column/tmt_column_$$corner.spef; done
-# constraints for the chip top
-	cp flow/column/handoff_func.sdc $(HANDOFF_DIR)/column/tmt_column_func.sdc
-	cp flow/column/handoff_shift.sdc $(HANDOFF_DIR)/column/tmt_column_shift.sdc
+# constraints for the chip top, one file a mode and corner with that corner's clock latencies
+	@for corner in ss tt ff; do for mode in func shift; do \
+	  python3 flow/column/handoff.py sdc flow/column/handoff_$$mode.sdc $(HANDOFF_DIR)/column/tmt_column_$${mode}_$$corner.sdc \
+	    --offsets $(HANDOFF_WORK)/tmt_column_$${corner}_offsets.tsv --mode $$mode --corner $${corner^^} \
+	    --run "$(HANDOFF_RUN)" || exit 1; \
+	done; done
 # tile and PLL views
 	cp build/tile/views/tmt_tile.lef build/tile/views/tmt_tile_ss.lib build/tile/views/tmt_tile_tt.lib \
 	  build/tile/views/tmt_tile_ff.lib $(HANDOFF_DIR)/tile/
@@ -60,6 +63,39 @@ handoff: $(HANDOFF_SOURCES) pll-views
 	  views/tmt_pll/tmt_pll_model.sv $(HANDOFF_DIR)/pll/
 	python3 flow/column/handoff.py manifest $(HANDOFF_DIR) --run "$(HANDOFF_RUN)"
 
-# manifest, abstract and timing models read back in fresh sessions
+# manifest, abstract, timing models and chip-top constraints read back in fresh sessions
 handoff-check:
 	python3 flow/column/handoff_check.py $(HANDOFF_DIR) --work $(HANDOFF_WORK)/check --shapes $(HANDOFF_WORK)/tmt_column_shapes.txt
+
+# Run a read-back on a bad copy: it must exit non-zero and name the expected cause on its last line.
+HANDOFF_FAULTS = $(HANDOFF_WORK)/faults
+define handoff_rejects
+	@echo "handoff-faults: $(1) on $(2)"
+	@set -o pipefail; $(4) 2>&1 | tee $(HANDOFF_FAULTS)/$(1).log; status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 0 ] || ! tail -n 1 $(HANDOFF_FAULTS)/$(1).log | grep -q "^CHECK FAIL $(5): .*$(3)"; then \
+	  echo "handoff-faults: $(5) did not reject $(2)"; exit 1; fi
+	@echo "handoff-faults: $(5) rejected $(2)"
+endef
+
+handoff-faults:
+	@rm -rf $(HANDOFF_FAULTS)
+	@mkdir -p $(HANDOFF_FAULTS)
+	@python3 flow/chiptop/faults.py unconstrained $(HANDOFF_DIR)/column/tmt_column_func_ss.sdc \
+	  $(HANDOFF_FAULTS)/unconstrained.sdc
+	$(call handoff_rejects,unconstrained,constraints without an input delay on s_axil_wvalid,s_axil_wvalid,python3 \
+	  flow/chiptop/chiptop.py $(HANDOFF_DIR) --corner SS --mode func --sdc $(HANDOFF_FAULTS)/unconstrained.sdc \
+	  --work $(HANDOFF_FAULTS)/unconstrained,chiptop)
+	@python3 flow/chiptop/faults.py unmatched $(HANDOFF_DIR)/column/tmt_column_func_ss.sdc $(HANDOFF_FAULTS)/unmatched.sdc
+	$(call handoff_rejects,unmatched,constraints that name the removed port axil_phase,matches nothing,python3 \
+	  flow/chiptop/chiptop.py $(HANDOFF_DIR) --corner SS --mode func --sdc $(HANDOFF_FAULTS)/unmatched.sdc \
+	  --work $(HANDOFF_FAULTS)/unmatched,chiptop)
+# A hard-linked copy of the folder shares its files, so remove the early model there before writing its bad one.
+	@cp -al $(HANDOFF_DIR) $(HANDOFF_FAULTS)/folder
+	@rm -f $(HANDOFF_FAULTS)/folder/column/tmt_column_ss_early.lib $(HANDOFF_FAULTS)/folder/readback.tsv
+	@sed 's/^library (tmt_column_ss)/library (tmt_column_ss_early)/' $(HANDOFF_DIR)/column/tmt_column_ss.lib \
+	  > $(HANDOFF_FAULTS)/folder/column/tmt_column_ss_early.lib
+	@python3 flow/column/handoff.py manifest $(HANDOFF_FAULTS)/folder --run handoff-faults
+	$(call handoff_rejects,early,an early model that holds the latest outputs,earliest_output,python3 \
+	  flow/column/handoff_check.py $(HANDOFF_FAULTS)/folder --work $(HANDOFF_FAULTS)/early \
+	  --shapes $(HANDOFF_WORK)/tmt_column_shapes.txt --corners SS,handoff)
+	@echo "handoff-faults: every read-back rejected its bad input"
