@@ -276,56 +276,9 @@ if {$step eq "func_SS"} {
     reload_parasitics ${step}_input
   }
 
-  # Split a leaf clock net whose far sinks miss the clock slew limit, which applies at TT and is checked here at SS,
-  # where slews are higher. A sibling buffer on the same parent net takes the sinks more than 40 um from the leaf
-  # buffer, so that they keep about the same arrival.
-  set clock_slew_limit 60.0
-  set split_distance 40.0
-  set dbu [$block getDbUnitsPerMicron]
-  set slow_nets {}
-  foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] > $clock_slew_limit} {
-      set iterm [sta::sta_to_db_pin $pin]
-      dict set slow_nets [[$iterm getNet] getName] 1
-    }
-  }
-  set splits 0
-  foreach name [dict keys $slow_nets] {
-    set net [$block findNet $name]
-    set driver [$net getFirstOutput]
-    set leaf [$driver getInst]
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set far {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      lassign [$iterm getAvgXY] found x y
-      if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $split_distance} {
-        lappend far $iterm
-      }
-    }
-    if {[llength $far] == 0} {
-      puts "eco: $name misses the clock slew limit with every sink near its driver"
-      continue
-    }
-    set sibling [odb::dbInst_create $block [$leaf getMaster] clkbuf_split_$splits]
-    set output [odb::dbNet_create $block ${name}_split]
-    $output setSigType CLOCK
-    [$sibling findITerm A] connect [[$leaf findITerm A] getNet]
-    [$sibling findITerm Y] connect $output
-    set x 0
-    set y 0
-    foreach iterm $far {
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      incr x $pin_x
-      incr y $pin_y
-      $iterm disconnect
-      $iterm connect $output
-    }
-    $sibling setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
-    $sibling setPlacementStatus PLACED
-    incr splits
-    puts "eco: [llength $far] sinks of $name moved to [$sibling getName] beside [$leaf getName]"
-  }
+  # Split a leaf clock net whose far sinks miss the clock slew limit, as at the global route, for what the wires
+  # still break.
+  set splits [split_far_sinks 60.0 40.0]
   if {$splits} {
     reload_parasitics ${step}_input
   }

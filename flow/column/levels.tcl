@@ -416,3 +416,64 @@ proc trim_forward_taps {corner before after table_file {other_table ""}} {
   }
   return $results
 }
+
+# Split each leaf clock net whose far sinks miss the clock slew limit, which applies at TT and is checked at SS, where
+# slews are higher. The sinks further than the given distance from the leaf buffer move to sibling buffers on the
+# same parent net, one for those north of the leaf buffer and one for those south, so that they keep about the same
+# arrival. In column-r16 one sibling for both sides stood midway between sinks 120 um apart and left 25 pins over
+# the limit. Returns the number of siblings.
+proc split_far_sinks {limit distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set slow_nets {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $limit} {
+      dict set slow_nets [[[sta::sta_to_db_pin $pin] getNet] getName] 1
+    }
+  }
+  set serial 0
+  while {[$block findInst clkbuf_split_$serial] ne "NULL"} {
+    incr serial
+  }
+  set splits 0
+  foreach name [dict keys $slow_nets] {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    set leaf [$driver getInst]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $distance} {
+        dict lappend far [expr {$y > $driver_y ? "north" : "south"}] $iterm
+      }
+    }
+    if {[dict size $far] == 0} {
+      puts "split: $name misses the clock slew limit with every sink near its driver"
+      continue
+    }
+    dict for {side sinks} $far {
+      set sibling [odb::dbInst_create $block [$leaf getMaster] clkbuf_split_$serial]
+      set output [odb::dbNet_create $block ${name}_split_$side]
+      $output setSigType CLOCK
+      [$sibling findITerm A] connect [[$leaf findITerm A] getNet]
+      [$sibling findITerm Y] connect $output
+      set x 0
+      set y 0
+      foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+        $iterm disconnect
+        $iterm connect $output
+      }
+      $sibling setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+      $sibling setPlacementStatus PLACED
+      incr serial
+      incr splits
+      puts "split: [llength $sinks] sinks $side of $name moved to [$sibling getName] beside [$leaf getName]"
+    }
+  }
+  return $splits
+}

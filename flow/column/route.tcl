@@ -78,6 +78,15 @@ if {$step eq "balance"} {
   } [dict create head BUFx12_ASAP7_75t_$vt_tag(SLVT) gate BUFx12_ASAP7_75t_$vt_tag(SLVT)]]
   puts "route: [format %+d $change] tap delay buffers"
 
+  # Split the leaf clock nets whose far sinks miss the clock slew limit here, so that the detailed route lays their
+  # wires and the ECO stage repairs hold on them as routed. In column-r16 the ECO stage split two leaf nets, and a hold
+  # path that it repaired to +10.8 ps at FF, with the touched nets on their estimate, read -6.1 ps on the new wires.
+  global_route -start_incremental
+  puts "route: [split_far_sinks 60.0 40.0] clock split buffers"
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+
   # Trim both forwarded clocks again by their last buffers at SS, as at the clock tree, and at FF in the hold step.
   trim_forward_taps SS {global_route -start_incremental} {
     detailed_placement
