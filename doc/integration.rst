@@ -36,7 +36,7 @@ carry no signal pins. The specification, section Column floorplan, derives the o
    * - West
      - M4
      - y 542.460 to 553.596
-     - ``axil_rst_n``, ``axil_phase`` and the 115 ``s_axil_*`` pins
+     - ``axil_clk_out``, ``axil_rst_n`` and the 115 ``s_axil_*`` pins
    * - South
      - M5
      - x 87.180 to 137.292
@@ -233,10 +233,12 @@ Clocks
      - 100 MHz reference of this column's PLL, also the clock of its PLL controller
    * - ``core_clk_out``
      - out
-     - the 1.0 GHz core clock, forwarded from the tree at the mean arrival at the registers
-   * - ``axil_phase``
+     - the 1.0 GHz core clock, forwarded from the tree at the mean arrival at the stream port
+       registers, the reference of the streams and of ``scan_in`` and ``scan_out``
+   * - ``axil_clk_out``
      - out
-     - high in the core cycle that ends on a rising edge of the 500 MHz ``axil_clk``
+     - the 500 MHz AXI4-Lite clock, forwarded after the clock gate at the mean arrival at the
+       AXI4-Lite port registers, the reference of every ``s_axil_*`` port
    * - ``scan_clk``
      - in
      - 100 MHz shift clock, used only while ``test_mode`` is high
@@ -245,14 +247,49 @@ Every column takes its own ``ref_clk``. Its PLL multiplies the reference by ten,
 of two columns have no fixed phase even when one reference feeds both. Treat each column as a clock
 domain of its own.
 
-Port budgets count from the rising edge of ``core_clk_out``: streams 400 ps in and 450 ps out, and
-AXI4-Lite 1.0 ns each way, as the interface specification gives in section Port timing. Time your
-side of each port against ``core_clk_out``, never against the PLL output or the reference.
+Each interface's budgets count from the rising edge of its own forwarded clock, as the interface
+specification gives in section Port timing: the streams and the scan ports 400 ps in and 450 ps out
+from ``core_clk_out``, and AXI4-Lite 1.0 ns each way from ``axil_clk_out``. Time your side of each
+port against that clock, never against the PLL output, the reference or the other forwarded clock.
 
-The AXI4-Lite slave runs on ``axil_clk``, which a clock gate inside the column makes from every
-other core pulse. Its rising edges are the rising edges of ``core_clk_out`` that end a cycle with
-``axil_phase`` high. Clock your AXI4-Lite master from ``core_clk_out`` with ``axil_phase`` as its
-enable, or from a divide-by-two of ``core_clk_out`` aligned by ``axil_phase``.
+``axil_clk_out`` is high for the first 500 ps of every second core period. Run your AXI4-Lite master
+on ``axil_clk_out`` itself. The two forwarded clocks are synchronous but not aligned, because each is
+balanced to its own registers: ``axil_clk_out`` leaves the column ahead of ``core_clk_out``. If your
+fabric passes data between logic on the two clocks, time those paths with the latency that the
+chip-top constraints give ``axil_clk_out`` (see Views). With both edges at zero, a hold path from
+``core_clk_out`` to ``axil_clk_out`` passes by the offset that it does not see.
+
+.. list-table:: ``axil_clk_out`` against ``core_clk_out`` in functional mode (first release 1.1 build)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - Offset without on-chip variation
+     - Early latency in the constraints
+     - Late latency in the constraints
+   * - SS
+     - -25.5 ps
+     - -82.3 ps
+     - +30.9 ps
+   * - TT
+     - -51.3 ps
+     - -95.8 ps
+     - -7.1 ps
+   * - FF
+     - -67.1 ps
+     - -105.0 ps
+     - -29.4 ps
+
+The offset is the difference of the two ports' mean clock arrivals in flat timing of the column,
+negative where ``axil_clk_out`` leads. The latencies take the column's 5% on-chip variation on each
+branch beyond the clock root's multiplexer, which both clocks share, and are the range within which
+the edge of ``axil_clk_out`` lies relative to that of ``core_clk_out``. At SS that range reaches
+past zero, so ``axil_clk_out`` can also lag. The figures come from ``make handoff`` on
+column-r16, measured with both ports unloaded, and change with each build. The flat check of
+the same build, with the specification's 10 fF on each port, put ``axil_clk_out`` 15.3 ps
+ahead at SS and 62.0 ps at FF, because the two port buffers differ in size. The hand-off now
+loads both ports as the specification does, and no hand-off has been written with that change
+yet. Take the figures of your hand-off folder's constraints, not these.
 
 Resets
 ------
@@ -358,12 +395,16 @@ Views
      - netlist with the physical cells (taps, fill)
    * - ``column/tmt_column_SS.spef``, ``_TT``, ``_FF``
      - extracted parasitics of the top level
-   * - ``column/tmt_column_func.sdc``, ``_shift.sdc``
-     - constraints of the two modes
+   * - ``column/tmt_column_func_ss.sdc``, ``_tt``, ``_ff``
+     - chip-top constraints of the functional mode, one file a corner
+   * - ``column/tmt_column_shift_ss.sdc``, ``_tt``, ``_ff``
+     - chip-top constraints of the shift mode, one file a corner
    * - ``column/tmt_column.lef``
      - abstract, with the PLL ring as an obstruction below M8 and the supply pins on M8 and M9
    * - ``column/tmt_column_ss.lib``, ``_tt``, ``_ff``
-     - timing models, each written in a session of its own
+     - late timing models, each written in a session of its own
+   * - ``column/tmt_column_ss_early.lib``, ``_tt_early``, ``_ff_early``
+     - early timing models of the same corners
    * - ``tile/``
      - the tile's LEF, Liberty at SS, TT and FF, GDS and netlist
    * - ``pll/``
@@ -375,27 +416,72 @@ rules, so the three SPEF files are copies of the flow's one extraction. The sign
 with its own via resistances, so its figures can differ from a run on these files by a few
 picoseconds.
 
-The two SDC files name the column's ports. Map each port to the pin of your column instance, and
-define the core clock at the instance's ``core_clk_out`` pin. Every clock is defined at a port, and
-every port budget counts from the rising edge at ``core_clk_out``. ``axil_clk`` never leaves the
-column, so ``tmt_column_func.sdc`` times the AXI4-Lite ports against a virtual clock that you give
-the latency of ``core_clk_out``. Derates, loads and driving cells are yours to set. The flow's own
+The constraints name the column's ports. Map each port to the pin of your column instance, and read
+the file of the mode and corner that you time, since the forwarded clocks' latencies differ from
+corner to corner. Each clock is defined at a port and named after it: ``core_clk_out`` with the
+1.0 GHz waveform and ``axil_clk_out`` with that of ``axil_clk``, 2 ns with the first 500 ps high.
+In functional mode ``core_clk_out`` has no latency and ``axil_clk_out`` the latencies of the
+Clocks table, and ``scan_clk`` is held at 0. In shift mode both forwarded clocks carry ``scan_clk``
+with a period of 10 ns, and each has its insertion delay from the ``scan_clk`` pin as its source
+latency, early and late. The reset pins carry no arc in the models and get no constraint, so bound
+your own reset paths to them. OpenSTA times no budget that is set on a pin of the model instance
+itself, because it forms no path from an input delay to a check on the same pin, so either time
+your own logic up to the column's pins or set the budgets on the ports of a wrapper that brings
+those pins out, as ``make handoff-check`` does. Derates, loads and driving cells are yours to set. The flow's own
 constraints in ``flow/column`` count from a register at the mean clock arrival instead, through
 the procedure ``at_mean_arrival`` of the sign-off installation, and are not meant for the chip top.
+
+.. list-table:: Source latencies in shift mode, from the ``scan_clk`` pin (first release 1.1 build)
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Corner
+     - ``core_clk_out``, early to late
+     - ``axil_clk_out``, early to late
+   * - SS
+     - 511.1 to 585.7 ps
+     - 489.2 to 556.2 ps
+   * - TT
+     - 413.0 to 473.4 ps
+     - 367.1 to 416.3 ps
+   * - FF
+     - 359.6 to 412.5 ps
+     - 299.2 to 338.5 ps
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is the cell ``tmt_column`` with ``core_clk_out`` and ``axil_clk_out`` as clock pins.
+Every ``s_axil_*`` arc is related to ``axil_clk_out`` and every other arc to ``core_clk_out``, and
+each counts from the edge at its own pin. An output that a domain reset holds low also has an arc
+from ``ref_clk``, which launches the PLL controller's reset and is asynchronous to both forwarded
+clocks. A port without an arc needs none: the resets, ``ref_clk``, ``scan_clk``, ``test_mode`` and
+``scan_en``, the inputs that reach no register, and the outputs that the column holds constant.
+``make handoff`` fails on any other port without an arc. In the first release 1.1 build these are
+``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]`` and ``s_axil_wdata[31:16]``, which reach no register,
+and ``s_axil_bresp[0]``, ``s_axil_rresp[0]`` and nine bits of ``s_axil_rdata``, which are held at 0.
+
+Each corner has a late and an early model. Read ``tmt_column_ss.lib`` as the late library
+(``read_liberty -max`` in OpenSTA) and ``tmt_column_ss_early.lib`` as the early one
+(``read_liberty -min``). The early model differs only in its clock-to-output arcs, which hold each
+output's earliest change instead of its latest. Both hold the same setup and hold requirement for
+every input, the largest over the input's paths, counted from the latest forwarded edge for setup
+and from the earliest for hold, so neither check is optimistic whichever library your tool takes
+it from.
 
 Where a view is only an approximation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * A timing model has clock pins only at ports, while the column's clocks start inside it at the
-  PLL. The models make ``core_clk_out`` the clock pin and move every arc by the forwarded clock's
-  delay from the PLL pin, so that their times count from the edge at ``core_clk_out``. They cannot
-  show ``axil_clk``, which the clock gate divides from the core clock, or the scan clock
-  multiplexer at the PLL output. They cover the functional mode only.
-* Each output's model arc holds only its latest clock-to-output delay, which can be up to 101 ps
-  later than its earliest (``m_axis_tvalid`` at SS in make-signoff-r6). A hold check at the chip top on the models is
-  therefore optimistic. Take the earliest output times from flat timing or from the interface
-  specification's budgets, which give every output a minimum delay of 0.
-* The models carry no on-chip variation. The sign-off applies 5% to every cell and wire.
+  PLL. The models therefore move every arc by its forwarded clock's delay from the PLL pin, and
+  keep both forwarded clocks as output pins, from which OpenSTA warns (message 1212) that their
+  timing groups start. They cannot show the clock gate or the scan clock multiplexer at the PLL
+  output, and cover the functional mode only.
+* An input's setup and hold requirements are single values, taken with a ``BUFx4_ASAP7_75t_R``
+  driving the input as the interface specification assumes. A stronger driver has a faster edge
+  and needs a little more hold.
+* The models carry no on-chip variation. The sign-off applies 5% to every cell and wire, and the
+  constraints apply it to the forwarded clocks' latencies.
 * The abstract LEF obstructs M1 to M7 over the whole outline, the PLL ring included, and gives
   ``VDD``, ``VSS`` and ``VDDA`` as pins on their M8 and M9 straps.
 * The tile appears in the column's own checks as its abstract LEF and its Liberty. Its GDS and
@@ -405,10 +491,28 @@ Where a view is only an approximation
 * The PLL views are written from the datasheet figures, as the document PLL views describes. No
   view is characterized.
 
-``make handoff-check`` reads the views back in fresh sessions: the manifest against the folder, the
-abstract, and each model's port figures against flat timing of the column at the same corner. In
-make-signoff-r6 all 69 judged figures agreed within 0.6 ps, against a tolerance of 5 ps, and the
-21 earliest output times are reported as the known difference above.
+Read-back
+~~~~~~~~~
+
+``make handoff-check`` reads the views back in fresh sessions. It compares the manifest with the
+folder and checks the abstract. At each corner it compares each model's port figures, setup and
+hold, latest and earliest output, with flat timing of the column's netlist and parasitics on the
+tile's Liberty. It then applies each mode's constraints at a chip top that holds one column model
+and three fabric registers on the two forwarded clocks, and fails when OpenSTA's ``check_setup``
+warns, when a column pin that the model times has no constrained path for setup or for hold, or
+when a port or clock that the constraints name matches nothing. The forwarded clocks' latencies as
+OpenSTA applies them at the fabric registers are compared with flat timing. Every comparison has a
+tolerance of 5 ps. ``make handoff-faults`` runs the read-back on three bad copies of the folder's
+files and must see each rejected: constraints without the input delay of ``s_axil_wvalid``,
+constraints that budget the removed port ``axil_phase``, and an early model that holds the latest
+outputs.
+
+On the first release 1.1 build all 150 judged figures agreed with flat timing: setup and hold
+exactly, the latest and earliest outputs within 0.7 ps, and the latencies as applied within
+0.1 ps. The earliest output came up to 173.6 ps before the latest (``s_axil_irq`` at SS), which
+the early models now carry. Both modes' constraints passed ``check_setup`` at every corner, with
+641 column pins constrained for setup and hold. ``make handoff-faults`` has rejected all three bad
+copies on a small stand-in column but has not yet been run on this build's folder.
 
 Estimates
 ~~~~~~~~~
@@ -433,13 +537,12 @@ Known weaknesses
 * A relock waits for the ingress packet under way to end. Arm every tile to which you send fills
   before you write PLL_CFG. ``ref_rst_n`` clears the in-packet flags, so reset the stream
   partners with it.
-* ``core_clk_out`` runs 20.3 ps at SS and 56.8 ps at FF after the mean clock arrival at the
-  AXI4-Lite port registers (make-signoff-r6), against a tolerance of 10 ps. The clock gate's tap
-  speeds up more from SS to FF than the tiles' wire-heavy clock paths, so the AXI4-Lite
-  registers launch and capture early. Counted from ``core_clk_out``, an AXI4-Lite input then has
-  up to 57 ps less for setup and an output up to 57 ps less for hold at your registers, and each
-  has as much more on the other check. The stream registers are within 8.5 ps of
-  ``core_clk_out`` at both corners.
+* In make-signoff-r6, the release 1.0 build, ``core_clk_out`` ran 20.3 ps at SS and 56.8 ps at FF
+  after the mean clock arrival at the AXI4-Lite port registers, against a tolerance of 10 ps,
+  because the clock gate's tap speeds up more from SS to FF than the tiles' wire-heavy clock paths.
+  Release 1.1 gives the AXI4-Lite ports ``axil_clk_out``, taken after the gate, and ``make
+  check-clock`` judges each forwarded clock against its own register group. That check has not
+  yet run on a release 1.1 build.
 * Clock skew across both levels is 67.3 ps at SS, within 100 ps, but 107.2 ps at FF, where it is
   not judged, for the same reason.
 * The flow's ECO stage routes every net of the column again when it has anything to repair, so
