@@ -6,7 +6,12 @@ SIGNOFF_RESULT := build/signoff/result.txt
 SIGNOFF_LOGS := build/signoff/logs
 
 # the project's own checks, run after the sign-off command at both levels (several read its parasitics and reports)
-SIGNOFF_OWN_CHECKS := scan-shift-final scan-shift-column xstate check-flat check-clock check-ir check-slvt check-floorplan-final
+# They run in three chains side by side: the column's scan shift needs the tile's to have run, and the clock check
+# reads the sessions that the flat check writes.
+SIGNOFF_CHECKS_SCAN := scan-shift-final scan-shift-column
+SIGNOFF_CHECKS_TIMING := check-flat check-clock
+SIGNOFF_CHECKS_OTHER := xstate check-ir check-slvt check-floorplan-final
+SIGNOFF_OWN_CHECKS := $(SIGNOFF_CHECKS_SCAN) $(SIGNOFF_CHECKS_TIMING) $(SIGNOFF_CHECKS_OTHER)
 
 # the verdict lines that a step's log may end on
 SIGNOFF_VERDICT := 'SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)|CHECK (PASS|FAIL)|SCAN (PASS|FAIL)|XSTATE (PASS|FAIL)|check_floorplan: (PASS|FAIL) (tile|column)'
@@ -52,7 +57,10 @@ signoff:
 	$(call signoff_step,handoff-check); \
 	wait
 	@$(call signoff_step,signoff-column)
-	@for step in $(SIGNOFF_OWN_CHECKS); do $(call signoff_step,$$step); done
+	@( for step in $(SIGNOFF_CHECKS_SCAN); do $(call signoff_step,$$step); done ) & \
+	( for step in $(SIGNOFF_CHECKS_TIMING); do $(call signoff_step,$$step); done ) & \
+	( for step in $(SIGNOFF_CHECKS_OTHER); do $(call signoff_step,$$step); done ) & \
+	wait
 	@failed=0; \
 	for step in tile-build signoff-tile column-build handoff handoff-check signoff-column $(SIGNOFF_OWN_CHECKS); do \
 	  line=$$(cat $(SIGNOFF_LOGS)/$$step.line 2>/dev/null || echo "$$step FAIL no result"); \
