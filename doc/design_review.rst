@@ -237,8 +237,8 @@ timing, and they were not run again for release 1.1.
    * - F1
      - With ``axil_clk_out`` balanced to the AXI4-Lite port registers and ``core_clk_out`` to
        the stream port registers, ``axil_clk_out`` leaves the column about 25 ps (SS) and
-       65 ps (FF) ahead of ``core_clk_out`` (estimate from make-signoff-r6; column-r16
-       measured 15.3 ps and 62.0 ps). A chip-top SDC
+       65 ps (FF) ahead of ``core_clk_out`` (estimate from make-signoff-r6; make-signoff-r7
+       measured 19.4 ps and 66.3 ps). A chip-top SDC
        that gives ``axil_clk_out`` only the ``axil_clk`` waveform puts both edges at zero, so
        a fabric hold path from logic on ``axil_clk_out`` to logic on ``core_clk_out`` that STA
        passes by 40 ps fails by about 25 ps at FF.
@@ -247,10 +247,11 @@ timing, and they were not run again for release 1.1.
        and FF as flat timing measures it (section Forwarded clocks). The hand-off's chip-top
        SDC gives ``axil_clk_out`` its early and late latency against ``core_clk_out`` at each
        corner, and the AXI4-Lite partner runs on ``axil_clk_out``.
-     - ``make check-clock``, which reports the offset at SS and FF (column-r16: -15.3 ps and
-       -62.0 ps); ``make handoff-check``, which reads the chip-top SDC's early and late latency
-       against the column's extracted layout within 5 ps, and applies both modes' SDC at a
-       chip top around the models (column-r16)
+     - ``make check-clock``, which reports the offset at SS and FF (make-signoff-r7: -19.4 ps
+       and -66.3 ps); ``make handoff-check``, which reads the chip-top SDC's early and late
+       latency against the column's extracted layout within 5 ps, and applies both modes' SDC
+       at a chip top around the models (make-signoff-r7); ``make handoff-faults`` on that
+       build
    * - F2
      - ``axil_phase``, kept for fabric logic on ``core_clk_out``, would let that logic meet
        AXI4-Lite port registers that run 20 ps (SS) to 57 ps (FF) early, which is the fault
@@ -262,7 +263,7 @@ timing, and they were not run again for release 1.1.
      - the testbench driving and sampling the AXI4-Lite ports on ``axil_clk_out``, every run
        (mutants-r2); the sign-off's port budgets, with the ``s_axil_*`` budgets at the
        AXI4-Lite registers' mean arrival, to which ``make check-clock`` holds
-       ``axil_clk_out`` (column-r16)
+       ``axil_clk_out`` (make-signoff-r7: +7.7 ps at SS, +0.4 ps at FF)
 
 The review found these figures sound on recomputation: the set capacity (1,024 words), about
 8,340 cycles for the 32x64x64 product (98% of peak), the overlap of fill and drain with

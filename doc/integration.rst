@@ -6,7 +6,7 @@ joins them to the fabric, and a PLL of its own, so you need give it only a 100 M
 resets, its AXI4-Lite and stream connections, a test port and bumps on its M9 power straps. Columns
 share nothing, so each of the sixteen gets its own. The design is described in the Mealworm-TMT
 specification and the behaviour at every port in the Mealworm-TMT interface specification. Figures
-marked make-signoff-r6 come from the ``make signoff`` run of release 1.0 and will change with the
+marked make-signoff-r7 come from the ``make signoff`` run of release 1.1 and will change with the
 next build.
 
 Outline and pins
@@ -156,19 +156,19 @@ bumps at every bump position of that list. The power grid stage writes the list
    :widths: 10 30 16 22 22
 
    * - Rail
-     - Bumps (make-signoff-r6)
+     - Bumps (make-signoff-r7)
      - Power
      - Current at 0.63 V
      - Per bump
    * - VDD
      - 134 on eight bands (16 on each of the two bands below the ring, 18 on the others)
-     - 585.7 mW
+     - 586.1 mW
      - 0.93 A
      - 6.9 mA
    * - VSS
      - 126 on seven core bands (16 on each of the two below the ring, 18 on the others), and 2 on
        each of the PLL's two VSS bands
-     - 589.7 mW
+     - 590.1 mW
      - 0.94 A
      - 7.4 mA
    * - VDDA
@@ -177,8 +177,8 @@ bumps at every bump position of that list. The power grid stage writes the list
      - 6.3 mA
      - 6.3 mA
 
-The power is that of the make-signoff-r6 sign-off on the workload run at TT and 1.0 GHz, 589.67 mW
-in all, with each tile counted at the 72.27 mW of its own run and the PLL at the datasheet's 4 mW. The
+The power is that of the make-signoff-r7 sign-off on the workload run at TT and 1.0 GHz, 590.13 mW
+in all, with each tile counted at the 72.32 mW of its own run and the PLL at the datasheet's 4 mW. The
 currents are that power divided by the slow corner's 0.63 V, which bounds them from above. The drop
 analysis applies the same power at 0.70 V and so draws about 10% less current.
 
@@ -198,13 +198,13 @@ their drop separately.
      - Limit
    * - VDD
      - 2.04 mV
-     - 6.98 mV
-     - 9.02 mV
+     - 6.99 mV
+     - 9.03 mV
      - 12.6 mV
    * - VSS
      - 2.00 mV
-     - 7.69 mV
-     - 9.69 mV
+     - 7.70 mV
+     - 9.70 mV
      - 12.6 mV
    * - VDDA
      -
@@ -212,7 +212,7 @@ their drop separately.
      - 0.48 mV
      - 12.6 mV
 
-The figures are those of make-signoff-r6. The sign-off judges each level's share as a percentage
+The figures are those of make-signoff-r7. The sign-off judges each level's share as a percentage
 of 0.70 V, the supply of its analysis (tile 0.29%, column 1.10% at most), and ``make check-ir``
 judges the sums against 12.6 mV. Every share and every sum is within its limit. The VDDA bump
 feeds the PLL's M8 pins through the via stack under its own band, which is why its drop is small.
@@ -259,7 +259,7 @@ fabric passes data between logic on the two clocks, time those paths with the la
 chip-top constraints give ``axil_clk_out`` (see Views). With both edges at zero, a hold path from
 ``core_clk_out`` to ``axil_clk_out`` passes by the offset that it does not see.
 
-.. list-table:: ``axil_clk_out`` against ``core_clk_out`` in functional mode (first release 1.1 build)
+.. list-table:: ``axil_clk_out`` against ``core_clk_out`` in functional mode (release 1.1, make-signoff-r7)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -268,28 +268,28 @@ chip-top constraints give ``axil_clk_out`` (see Views). With both edges at zero,
      - Early latency in the constraints
      - Late latency in the constraints
    * - SS
-     - -25.5 ps
-     - -82.3 ps
-     - +30.9 ps
+     - -22.6 ps
+     - -78.9 ps
+     - +38.7 ps
    * - TT
-     - -51.3 ps
-     - -95.8 ps
-     - -7.1 ps
+     - -50.5 ps
+     - -95.0 ps
+     - -3.2 ps
    * - FF
-     - -67.1 ps
-     - -105.0 ps
-     - -29.4 ps
+     - -67.6 ps
+     - -105.7 ps
+     - -27.8 ps
 
-The offset is the difference of the two ports' mean clock arrivals in flat timing of the column,
-negative where ``axil_clk_out`` leads. The latencies take the column's 5% on-chip variation on each
-branch beyond the clock root's multiplexer, which both clocks share, and are the range within which
-the edge of ``axil_clk_out`` lies relative to that of ``core_clk_out``. At SS that range reaches
-past zero, so ``axil_clk_out`` can also lag. The figures come from ``make handoff`` on
-column-r16, measured with both ports unloaded, and change with each build. The flat check of
-the same build, with the specification's 10 fF on each port, put ``axil_clk_out`` 15.3 ps
-ahead at SS and 62.0 ps at FF, because the two port buffers differ in size. The hand-off now
-loads both ports as the specification does, and no hand-off has been written with that change
-yet. Take the figures of your hand-off folder's constraints, not these.
+The offset is the difference of the two ports' mean clock arrivals in timing of the column's
+extracted netlist on the tile's model, with the specification's 10 fF on each port, negative where
+``axil_clk_out`` leads. The latencies take the column's 5% on-chip variation on each branch beyond
+the clock root's multiplexer, which both clocks share, and are the range within which the edge of
+``axil_clk_out`` lies relative to that of ``core_clk_out``. At SS that range reaches past zero, so
+``axil_clk_out`` can also lag. The figures come from ``make handoff`` in release 1.1's sign-off run
+(make-signoff-r7), whose read-back matched them with the extracted layout within 5 ps. The flat
+check of the same build, on both levels' netlists, put ``axil_clk_out`` 19.4 ps ahead at SS and
+66.3 ps at FF, inside the range of the constraints. The figures change with each build: take those
+of your hand-off folder's constraints.
 
 Resets
 ------
@@ -353,7 +353,7 @@ top level.
    :header-rows: 1
    :widths: 30 20 20 30
 
-   * - Chains (make-signoff-r6)
+   * - Chains (make-signoff-r7)
      - Flip-flops
      - Lockup latches
      - At ``scan_out``
@@ -507,12 +507,12 @@ files and must see each rejected: constraints without the input delay of ``s_axi
 constraints that budget the removed port ``axil_phase``, and an early model that holds the latest
 outputs.
 
-On the first release 1.1 build all 150 judged figures agreed with flat timing: setup and hold
-exactly, the latest and earliest outputs within 0.7 ps, and the latencies as applied within
-0.1 ps. The earliest output came up to 173.6 ps before the latest (``s_axil_irq`` at SS), which
-the early models now carry. Both modes' constraints passed ``check_setup`` at every corner, with
-641 column pins constrained for setup and hold. ``make handoff-faults`` has rejected all three bad
-copies on a small stand-in column but has not yet been run on this build's folder.
+In release 1.1's sign-off run (make-signoff-r7) all 150 judged figures agreed with flat timing:
+setup and hold within 0.1 ps, the latest outputs within 0.8 ps, the earliest within 1.0 ps, and the
+latencies as applied within 0.1 ps. The earliest output came up to 151.7 ps before the latest
+(``s_axis_tready`` at SS), which the early models carry. Both modes' constraints passed
+``check_setup`` at every corner, with 641 column pins constrained for setup and hold. ``make
+handoff-faults`` on that build's folder rejected all three bad copies.
 
 Estimates
 ~~~~~~~~~
@@ -520,12 +520,12 @@ Estimates
 These figures rest on the typical-only SRAM model or on an abstract, and are estimates:
 
 * the tile's setup and hold on paths to and from the SRAMs, and the bank read of about 465 ps
-  (the tile's worst paths in make-signoff-r6 do not touch an SRAM: setup +101.5 ps at SS from
+  (the tile's worst paths in make-signoff-r7 do not touch an SRAM: setup +101.5 ps at SS from
   ``out_ready`` into the drain, hold +13.0 ps at FF on a scan input),
-* the column's own slack (+30.9 ps setup at SS, +7.1 ps hold at FF in ``shift`` in
-  make-signoff-r6), timed on the tile's Liberty, while flat timing of both levels removes the
+* the column's own slack (+46.6 ps setup at SS in ``func``, +8.0 ps hold at FF in both modes in
+  make-signoff-r7), timed on the tile's Liberty, while flat timing of both levels removes the
   tile's abstract but keeps the SRAM model,
-* the power (72.27 mW a tile, 62.6 mW of it in the SRAMs, 589.67 mW a column) and the currents
+* the power (72.32 mW a tile, 62.6 mW of it in the SRAMs, 590.13 mW a column) and the currents
   above,
 * the column's drop, for which each tile's current enters its M6 pins along its centre line and the
   PLL's 4 mW is a load at its pins,
@@ -537,13 +537,8 @@ Known weaknesses
 * A relock waits for the ingress packet under way to end. Arm every tile to which you send fills
   before you write PLL_CFG. ``ref_rst_n`` clears the in-packet flags, so reset the stream
   partners with it.
-* In make-signoff-r6, the release 1.0 build, ``core_clk_out`` ran 20.3 ps at SS and 56.8 ps at FF
-  after the mean clock arrival at the AXI4-Lite port registers, against a tolerance of 10 ps,
-  because the clock gate's tap speeds up more from SS to FF than the tiles' wire-heavy clock paths.
-  Release 1.1 gives the AXI4-Lite ports ``axil_clk_out``, taken after the gate, and ``make
-  check-clock`` judges each forwarded clock against its own register group. That check has not
-  yet run on a release 1.1 build.
-* Clock skew across both levels is 67.3 ps at SS, within 100 ps, but 107.2 ps at FF, where it is
-  not judged, for the same reason.
+* Clock skew across both levels is 81.1 ps at SS, within 100 ps, but 115.8 ps at FF, where it is
+  not judged (make-signoff-r7), because the clock gate's tap, which is cell delay, speeds up more
+  from SS to FF than the tiles' wire-heavy clock paths.
 * The flow's ECO stage routes every net of the column again when it has anything to repair, so
   a small repair costs a full detailed route.

@@ -752,9 +752,10 @@ record column-taps-r1). The ``axil_clk_out`` tap shares the gate and its chain w
 AXI4-Lite registers and differs from their path only in its leaf and its port wire, so it
 tracks them at both corners. The clock tree, global route and ECO stages trim each forwarded
 clock by the masters of its last buffers, choosing the set whose worse offset over SS and FF is
-least. In flat timing of column-r16 (``make check-clock``) ``core_clk_out`` was -0.5 ps (SS) and
--1.1 ps (FF) from the mean arrival at the stream port registers, and ``axil_clk_out`` +6.5 ps
-and -0.4 ps from the mean arrival at the AXI4-Lite port registers.
+least. In flat timing of release 1.1's sign-off run, make-signoff-r7 (``make check-clock``),
+``core_clk_out`` was -1.8 ps at SS and at FF from the mean arrival at the stream port registers,
+and ``axil_clk_out`` +7.7 ps (SS) and +0.4 ps (FF) from the mean arrival at the AXI4-Lite port
+registers.
 
 The AXI4-Lite partner in the fabric must run on ``axil_clk_out``. Release 1.1 removes the
 ``axil_phase`` port. Its only use was to let fabric logic on ``core_clk_out`` find the
@@ -762,8 +763,8 @@ The AXI4-Lite partner in the fabric must run on ``axil_clk_out``. Release 1.1 re
 (FF) early.
 
 The two forwarded clocks are synchronous but not aligned, since each follows its own register
-group. In flat timing of column-r16 ``axil_clk_out`` leads ``core_clk_out`` by 15.3 ps at SS
-and 62.0 ps at FF, each arrival midway between early and late. The chip-top SDC of the hand-off gives ``axil_clk_out`` its
+group. In flat timing of make-signoff-r7 ``axil_clk_out`` leads ``core_clk_out`` by 19.4 ps at
+SS and 66.3 ps at FF, each arrival midway between early and late. The chip-top SDC of the hand-off gives ``axil_clk_out`` its
 early and late latency against ``core_clk_out`` at each corner, so that the chip times fabric
 paths between logic on the two clocks with this offset.
 

@@ -76,4 +76,5 @@ The RTL change, and nothing else:
 Nothing in the tile changes, and no other module of the column changes. The column's constraints of both modes, its
 west pin order and its clock tree scripts change with the ports. The testbench and the four-state simulation follow
 the new ports. This RTL is commit 88d940a. Its bench runs and mutant check are in run record mutants-r2, and its
-layout and the project's clock check in run record column-r16.
+layout and the project's clock check in run record column-r16, and its clean-checkout sign-off in release 1.1's
+record (make-signoff-r7, commit 8e2b4a9).

@@ -55,3 +55,5 @@ make-signoff-r4,5b94d37,tile,ECO stage routed and extracted,101.8,0.0,13.0,0,0,3
 make-signoff-r4,5b94d37,column,ECO stage routed and extracted,30.9,0.0,7.1,0,0,2119.6,14743,,3.7
 make-signoff-r6,7f680f3,tile,ECO stage routed and extracted,101.8,0.0,13.0,0,0,3468.7,25144,56.5,1.7
 make-signoff-r6,7f680f3,column,ECO stage routed and extracted,30.9,0.0,7.1,0,0,2119.6,14743,,3.7
+make-signoff-r7,8e2b4a9,tile,ECO stage routed and extracted,101.5,0.0,13.0,0,0,3468.7,25144,56.5,1.7
+make-signoff-r7,8e2b4a9,column,ECO stage routed and extracted,46.6,0.0,8.0,0,0,2097.6,14657,,4.1

@@ -1,18 +1,18 @@
 name,figure,value
 column,bench_mac_permille,982
-column,cell_area_um2,2119.63
+column,cell_area_um2,2097.61
 column,core_area_um2,172511
 column,die_area_um2,172687
 column,excepted_endpoints,137
 column,exceptions,19
-column,hold_slack_ns,0.007088
+column,hold_slack_ns,0.007973
 column,max_delays_ns,1
 column,period_ns,10
-column,power_mw,589.674
-column,setup_slack_ns,0.03088
-column,synth_cells,11286
-column,timed_endpoints,13987
-column,wire_length_um,271221
+column,power_mw,590.127
+column,setup_slack_ns,0.046638
+column,synth_cells,11291
+column,timed_endpoints,13985
+column,wire_length_um,275825
 tile,bench_mac_permille,982
 tile,cell_area_um2,3468.71
 tile,core_area_um2,16234.1
@@ -21,7 +21,7 @@ tile,excepted_endpoints,0
 tile,exceptions,2
 tile,hold_slack_ns,0.012952
 tile,period_ns,1
-tile,power_mw,72.2658
+tile,power_mw,72.3183
 tile,setup_slack_ns,0.101455
 tile,synth_cells,24572
 tile,timed_endpoints,13678
