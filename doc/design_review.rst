@@ -7,12 +7,14 @@ clock and power plans, and the design's own hazards. Only faults that could be s
 failing case were kept. Rows R1 to R11 come from that review, and rows S1 to S6 from a second
 review of the refined design. Rows C1 to C9 are faults that closure runs of the layout
 showed. Rows F1 and F2 come from the review of release 1.1, which gives each interface a
-forwarded clock of its own. Every fix is part of the specification and the interface
-specification.
+forwarded clock of its own. Row H1 is the relock hang of release 1.1, which release 1.2 removes
+by an ECO, and rows G1 to G3 come from the review of that change. Every fix is part of the
+specification and the interface specification.
 
-Every bench run named below passes on the RTL of release 1.1 (run record mutants-r2). Both
-Murphi models passed on release 1.0 (``make model``). They model neither clock nor reset
-timing, and they were not run again for release 1.1.
+Every bench run named in rows R1 to F2 passes on the RTL of release 1.1 (run record
+mutants-r2). Both Murphi models passed on release 1.0 (``make model``). They model neither
+clock nor reset timing, and they were not run again for release 1.1. Rows H1 to G3 name the
+runs and checks of release 1.2 that cover them, and the ECO's run records give their results.
 
 .. list-table::
    :header-rows: 1
@@ -264,6 +266,60 @@ timing, and they were not run again for release 1.1.
        (mutants-r2); the sign-off's port budgets, with the ``s_axil_*`` budgets at the
        AXI4-Lite registers' mean arrival, to which ``make check-clock`` holds
        ``axil_clk_out`` (make-signoff-r7: +7.7 ps at SS, +0.4 ps at FF)
+   * - H1
+     - In release 1.1 the distributor took beats after a legal PLL_CFG write until the
+       ingress packet under way had ended. When that packet was a fill to a tile with
+       nothing armed, the tile held its link ready low, so the distributor never reported
+       stopped, the collector never reported idle and the PLL controller never reset the
+       PLL. The ARM that would have freed the tile could not pass the stopped slave, and the
+       relock waited until ``ref_rst_n``.
+     - high
+     - The distributor holds ``s_axis_tready`` low from the core cycle after the quiesce
+       request arrives, in a packet or not, and reports stopped at once. The ingress
+       in-packet flag, kept over the relock's reset, drops the rest of the cut packet after
+       the release. The rule to arm every tile before writing PLL_CFG is withdrawn.
+     - bench runs relock_unarmed and relock_armed from the ECO's testbench patch, written to
+       fail on their time-out with the RTL of release 1.1 and to pass on the patched copy
+   * - G1
+     - A detailed route on release 1.1's final database in a new session starts over on the
+       whole die, as the column's ECO stage showed (10,337 violations at 10% of the first
+       pass, run record column-eco). Every net would be routed again, so ``nets_rerouted``
+       would far exceed a bound set by the patch, and the new wiring could move the column's
+       hold (+8.0 ps at FF) and ``axil_clk_out`` (+7.7 ps of 10 ps at SS, both
+       make-signoff-r7) with no repair allowed on the frozen clock tree.
+     - high
+     - The ECO routes only the nets whose pins changed, in a scratch session read from the
+       DEF with every other net special and its wiring in place, and splices the new wiring
+       into the patched database. It writes the list of changed nets, which bounds
+       ``nets_rerouted``, and both forwarded clocks are measured again on its database.
+     - the ECO's run records ``runs/eco-relock-rN`` (``nets_rerouted`` against the list of
+       changed nets); ``make check-clock`` on the ECO's database
+   * - G2
+     - The changed logic is the fan-in of the distributor's ready register
+       (``s_axis_tvalid``, ``s_axis_tlast``, the resets and the spine foot's link ready),
+       which lies on the column's hardest paths. Gates mapped without wire load and
+       legalized at the crowded spine foot would reach the route untimed, so a miss would
+       first show at sign-off, and a repair buffer added then would break a ``cells_added``
+       goal sized to the patch alone.
+     - medium
+     - Slew, load, hold at SS and FF and setup at SS are repaired on the new cells only, with
+       every kept cell dont_touch, and the design is timed before and after the route. The
+       ``cells_added`` goal is the patch plus a stated allowance for repair buffers.
+     - timing before and after the route in the ECO's run record; the timing and goals
+       groups of the ECO's sign-off configuration
+   * - G3
+     - An ECO that wrote ``build/column/final.odb`` would replace release 1.1's layout,
+       which the base configuration judges and from which the ECO's frozen table starts.
+       Written to another folder, it would be missed by the hand-off and floorplan check
+       rules, which read ``build/column`` by fixed paths, so release 1.2 would hand off the
+       layout of release 1.1 and with it the relock hang.
+     - medium
+     - The ECO writes ``build/column_relock``. The make rules that read the column's final
+       files take the build folder as a variable, ``build/column`` by default, and release
+       1.2 points the hand-off, its read-back and the project's own checks at
+       ``build/column_relock``.
+     - ``make signoff`` of release 1.2: the hand-off manifest and read-back from the ECO's
+       database, and ``make check-floorplan-final`` on it
 
 The review found these figures sound on recomputation: the set capacity (1,024 words), about
 8,340 cycles for the 32x64x64 product (98% of peak), the overlap of fill and drain with

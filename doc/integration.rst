@@ -309,12 +309,19 @@ At power-up:
 4. Read STATUS until it returns 1 (PLL locked, core domain out of reset). A read issued earlier
    waits, because the slave holds its ready outputs low until its domain leaves reset.
 
-A legal write of PLL_CFG (5 to 10, for 500 MHz to 1.0 GHz) starts a relock. The column answers the
-write, stops taking AXI4-Lite accesses, ends the stream packets under way, resets the PLL with the
-new factor and releases its domains after lock. ``core_clk_out`` is low while the PLL is in reset
-and then runs at the new frequency, and the tiles lose their state. Before the write, arm every tile
-to which you send a fill and keep the egress receiver taking beats, or the relock waits. Timing is
-signed off at 1.0 GHz only, and every lower factor gives more time.
+A legal write of PLL_CFG (5 to 10, for 500 MHz to 1.0 GHz) starts a relock. The column stops its
+ingress stream, answers the write, stops taking AXI4-Lite accesses, finishes the egress packet under
+way, resets the PLL with the new factor and releases its domains after lock. ``core_clk_out`` is low
+while the PLL is in reset and then runs at the new frequency. Timing is signed off at 1.0 GHz only,
+and every lower factor gives more time.
+
+You can write PLL_CFG whatever the tiles and the ingress stream are doing, and no tile needs to be
+armed first. While your egress receiver takes beats, a relock ends within 450 ns of the write
+response plus the time that the receiver needs to take the rest of the egress packet under way, as
+the interface specification derives in section Relock. The tiles lose their state in the relock,
+including their armed copies, results that have not drained and any fill that the relock cuts.
+After the relock, arm each tile again and send a cut fill again in full. Software written for
+release 1.1, which armed every tile that it sent a fill to before it wrote PLL_CFG, works unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -332,10 +339,28 @@ signed off at 1.0 GHz only, and every lower factor gives more time.
    * - Loss of lock
      - The PLL setting and the in-packet flags. Both PLL-clocked domains are held in reset
        until lock returns.
+   * - Relock
+     - The new PLL setting and the in-packet flags. The egress packet under way is finished
+       first, and both PLL-clocked domains are then reset until the PLL has locked.
 
 The interface specification gives the ports during and after each of these in section Resets,
 relock and loss of lock, including the shortest reset pulses and an access in the first cycle
 after each reset.
+
+Stream partners during a relock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Your ingress source sees ``s_axis_tready`` fall at the start of a relock, no later than the cycle
+in which ``s_axil_bvalid`` rises for the PLL_CFG write, which can be in the middle of a packet. It
+needs no special handling. Keep the beat on offer as AXI4-Stream requires, and go on sending after
+the release. The column takes the rest of the cut packet up to and including the beat with
+``s_axis_tlast`` and drops it, and then starts a new packet. The beats that it took before the
+relock are lost with the tile's state.
+
+The rule for your egress receiver is unchanged. Keep taking beats, because the column finishes the
+egress packet under way before it resets its domains, and the relock waits while
+``m_axis_tready`` is low. A relock therefore ends no egress packet with a terminating beat, unless
+the PLL loses lock while the relock waits.
 
 Scan
 ----
@@ -534,9 +559,8 @@ These figures rest on the typical-only SRAM model or on an abstract, and are est
 Known weaknesses
 ----------------
 
-* A relock waits for the ingress packet under way to end. Arm every tile to which you send fills
-  before you write PLL_CFG. ``ref_rst_n`` clears the in-packet flags, so reset the stream
-  partners with it.
+* ``ref_rst_n`` clears the in-packet flags, so reset the stream partners with it.
+* A relock cuts the ingress packet under way, and the fill that it carried must be sent again.
 * Clock skew across both levels is 81.1 ps at SS, within 100 ps, but 115.8 ps at FF, where it is
   not judged (make-signoff-r7), because the clock gate's tap, which is cell delay, speeds up more
   from SS to FF than the tiles' wire-heavy clock paths.

@@ -848,25 +848,25 @@ Ports
      - as usual
      - 0
      - 0
-     - 0
+     - 0 from step 2, in a packet or not
    * - ``m_axis_tvalid``
      - 0
      - as usual
      - 0
      - 0
-     - 0
+     - as usual until the egress packet under way has ended, then 0
    * - ``s_axil_awready``, ``wready``, ``arready``, ``bvalid``, ``rvalid``
      - as usual, tile windows answer SLVERR
      - 0
      - 0
      - 0
-     - 0
+     - 0, apart from the write response of step 3
    * - ``s_axil_irq``
      - follows IRQ_STATUS, which reads 0
      - 0
      - 0
      - 0
-     - 0
+     - as usual until step 5, then 0
    * - ``core_clk_out``
      - runs
      - runs
@@ -878,10 +878,10 @@ Ports
      - runs
      - low
      - low
-     - low
+     - low from step 5
 
-The table gives the ports while the reset is in effect. For a relock, the states hold from
-the step given in Relock until the domains are released.
+The table gives the ports while the reset is in effect. For a relock, each entry holds from
+the step of Relock that it names until the domains are released.
 
 ``axil_clk_out`` stops and starts with the PLL-derived reset of the core domain, which
 ``ref_rst_n``, a loss of lock and a relock assert and which ``core_rst_n`` and ``axil_rst_n``
@@ -952,38 +952,87 @@ Relock
 
 A legal write of PLL_CFG starts a relock in this order:
 
-1. The slave transfers the write response (OKAY) and then takes no further access. It stays
+1. The slave takes the write and passes the new factor to the PLL controller, which sends a
+   quiesce request to the core domain. The write response waits until that request has
+   reached the core domain.
+2. From the first core cycle after the request reaches the core domain, the distributor holds
+   ``s_axis_tready`` low, whether or not an ingress packet is under way, and reports that it
+   has stopped.
+3. The slave transfers the write response (OKAY) and then takes no further access. It stays
    stopped until the relock resets it, even across ``axil_rst_n``.
-2. The distributor finishes the current ingress packet and then holds ``s_axis_tready`` low.
-   With no packet under way it stops at once.
-3. The collector keeps granting until the distributor has stopped. It then finishes its
-   current egress packet, if any, and holds ``m_axis_tvalid`` low.
-4. The PLL controller resets both PLL-clocked domains and resets the PLL with the new
-   factor.
-5. The domains are released after ``lock`` rises. The tiles have lost their state, and
-   IRQ_ENABLE reads 0.
+4. The collector grants no packet after the distributor has stopped. It finishes the egress
+   packet under way, if any, and then holds ``m_axis_tvalid`` low.
+5. Once the write response has been transferred and the collector has finished, the PLL
+   controller resets both PLL-clocked domains and resets the PLL with the new factor.
+6. The domains are released after ``lock`` rises. The tiles have lost their state and their
+   armed copies, and IRQ_ENABLE reads 0.
 
-A stream that is cut by a core reset counts as under way until its in-packet flag is clear.
-The relock waits as long as the ingress packet under way is incomplete, and as long as the
-egress receiver holds ``m_axis_tready`` low. Note that a fill addressed to a tile with nothing
-armed waits for an ARM that the stopped slave no longer takes, and the relock then waits until
-``ref_rst_n``. Before you write PLL_CFG, arm every tile to which you send a fill, and keep the
-egress receiver taking beats.
+Because steps 2 and 3 wait for the same request, ``s_axis_tready`` is low no later than the
+cycle in which ``s_axil_bvalid`` rises, and no ingress beat is taken after that. An ingress
+packet under way at step 2 is cut. The beats of it that the distributor has already taken, in
+its buffer or on the spine, are lost in the reset, as is the part of the fill that the tile
+had received. The ingress in-packet flag is kept over the reset, so after the release the
+distributor takes and drops the rest of the cut packet, up to and including the next beat
+with ``s_axis_tlast`` (see In-packet flags). To complete that product, arm the tile again
+after the relock and send the whole fill again.
+
+A relock waits neither for the ingress stream nor for any tile. It waits until the master has
+taken the write response and, while the egress receiver holds ``m_axis_tready`` low, until
+the egress packet under way has ended. A terminating beat still owed for an egress packet
+cut by an earlier reset counts as that packet. Keep the egress receiver taking beats during a
+relock. From the transfer of the write response to the release of the domains, a relock then
+takes at most 450 ns (45 reference cycles) plus the time that the egress receiver needs to
+take the rest of the egress packet under way:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Longest time
+   * - The slave reports the column quiet, one ``axil_clk`` cycle after the write response
+       or after the last beat of the egress packet under way, whichever is later
+     - 4 ns (2 ns at 1.0 GHz)
+   * - The quiet state passes the controller's two-stage synchronizer, and the controller
+       asserts ``pll_rst`` and the domain resets
+     - 4 reference cycles
+   * - ``pll_rst`` is held high
+     - 4 reference cycles
+   * - The PLL locks
+     - 32 reference cycles
+   * - ``lock`` passes its synchronizer, and the controller releases the domains
+     - 4 reference cycles
+   * - Total, besides the egress packet
+     - 444 ns, within 45 reference cycles
+
+The lock time is that of the PLL model, and the model drops ``lock`` as ``pll_rst`` rises. The
+datasheet gives neither, so a longer lock time of the delivered PLL adds to the bound. With
+``m_axis_tready`` held high, an egress packet leaves at one beat every four core cycles. The
+longest drain packet (RD_BOUND2 and RD_BOUND3 at 256, 8,192 beats) then ends within 32,800
+cycles of the core clock in use before the relock (32.8 us at 1.0 GHz and 65.6 us at
+500 MHz) after the write response. The AXI4-Lite domain leaves reset at the second pulse of
+``axil_clk_out`` after the release (see Ports).
+
+Note that release 1.1 stopped the distributor only at the end of the ingress packet under way.
+A fill to a tile with nothing armed then held the relock until ``ref_rst_n``, and software
+had to arm every tile that it sent a fill to before it wrote PLL_CFG. Release 1.2 needs no
+such rule.
 
 In-packet flags
 ~~~~~~~~~~~~~~~
 
 The column keeps two in-packet flags, one for the ingress packet under way and one for the
 egress packet under way with its tile. A packet's first beat sets its flag and its last beat
-clears it. A core reset and a loss of lock keep the flags, and only ``ref_rst_n`` clears them
-otherwise.
+clears it. A core reset, a loss of lock and a relock keep the flags, and only ``ref_rst_n``
+clears them otherwise.
 
 When the core domain leaves reset with the ingress flag set, the distributor takes and drops
 beats up to and including the next beat with ``s_axis_tlast``, and then works as usual. When
 it leaves reset with the egress flag set, the collector first sends one terminating beat, with
 ``tdata`` 0, ``tlast`` 1, ``tuser`` 1 and the ``tid`` of the cut packet. The beats of the cut
 packet sent before the reset stand, so the receiver must discard a packet that ends with
-``tuser`` 1.
+``tuser`` 1. A relock finishes the egress packet before its reset, so it leaves the egress
+flag clear unless ``lock`` falls while the relock waits.
 
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1006,4 +1055,8 @@ First access after a reset
      - Both domains start from reset, so no acknowledge is pending and every access is
        served as usual. The first ``axil_clk_out`` cycle after the AXI4-Lite domain's reset
        ends is the cycle that begins at the second pulse of ``axil_clk_out`` (see Ports).
-       PLL_CFG reads its reset value after ``ref_rst_n`` and keeps its value otherwise.
+       PLL_CFG reads its reset value after ``ref_rst_n`` and keeps its value otherwise. After
+       a loss of lock or a relock, an ingress beat is taken once ``s_axis_tready`` rises, the
+       rest of a cut packet is dropped as after ``core_rst_n``, and a new packet waits in the
+       spine until its tile has been armed. After ``ref_rst_n`` the first beat starts a new
+       packet.

@@ -393,7 +393,8 @@ Units
        beats, low half first, and sends them up the 128-bit spine bus tagged with the tile
        number from ``s_axis_tdest``. The bus has one registered stage with a skid buffer per
        tile row, and each tile takes the beats addressed to it. A stall at one tile stalls
-       the spine.
+       the spine. While a relock is pending it takes no beat, whether or not a packet is under
+       way.
    * - Egress collector
      - Grants the 64-bit down bus of the spine to one tile's packet at a time, round-robin,
        and holds the grant until the packet's last word. At the foot of the spine it packs
@@ -406,8 +407,8 @@ Units
    * - PLL controller
      - On the reference clock. It holds the PLL setting, which only ``ref_rst_n`` resets,
        drives the PLL's configuration and reset, synchronizes lock, and releases the core and
-       AXI4-Lite domain resets after lock. Before a relock it quiesces the slave and both
-       streams.
+       AXI4-Lite domain resets after lock. Before a relock it stops the slave and the
+       ingress stream and lets the collector finish its packet.
    * - Clock root
      - The scan clock multiplexers, the clock gate that gives ``axil_clk``, the buffers of the
        two forwarded clocks and the reset synchronizers.
@@ -547,15 +548,26 @@ reset, so no port accepts or offers a transfer while the logic behind it is in r
      - Holds both PLL-clocked domains in reset until lock returns. The setting and the
        in-packet flags are kept.
    * - Relock
-     - by the PLL controller, after the column is quiet
+     - by the PLL controller, after the write response and the egress packet under way
      - Resets the PLL with the new factor and holds both PLL-clocked domains in reset until
-       lock. The tiles lose their state.
+       lock. The tiles lose their state. The in-packet flags are kept.
 
-The in-packet flags remember a stream packet cut by a reset. After a core reset or a loss of
-lock, the distributor drops the rest of a cut ingress packet and the collector ends a cut
-egress packet with one terminating beat, so that no packet is split or merged. What each port
-shows during and after every reset is given in the interface specification, section Resets,
-relock and loss of lock.
+The in-packet flags remember a stream packet cut by a reset. After a core reset, a loss of
+lock or a relock, the distributor drops the rest of a cut ingress packet and the collector
+ends a cut egress packet with one terminating beat, so that no packet is split or merged.
+What each port shows during and after every reset is given in the interface specification,
+section Resets, relock and loss of lock.
+
+A relock waits for no tile. From the core cycle after the PLL controller's quiesce request
+arrives, the distributor holds ``s_axis_tready`` low and reports that it has stopped, even in
+the middle of a packet. Waiting for the packet's end would gain nothing, because the relock's
+reset clears every tile and the in-packet flag already deals with the rest of a cut packet.
+The collector still finishes its egress packet, so a relock lasts a bounded time whenever the
+egress receiver takes beats. The interface specification, section Relock, gives the order of
+events and the bound. Release 1.1 waited for the end of the ingress packet under way, which a
+fill to a tile with nothing armed could hold until ``ref_rst_n``. Release 1.2 changes the
+distributor alone and is built as an ECO on the routed column of release 1.1, so the tile and
+the placement and wiring of the unchanged logic stay as they were.
 
 Floorplan
 ---------
@@ -949,6 +961,16 @@ cases that the reference model (``model/tmt_ref.py``) writes into ``tests/cases`
    * - relock
      - Legal and illegal PLL_CFG writes in mid-traffic, a PLL_CFG write taken as the first
        access after a relock, and a loss of lock forced through the ``tmt_pll_sim`` package.
+   * - relock_unarmed
+     - A PLL_CFG write in the middle of a fill to a tile with nothing armed. The relock must
+       end within the bound of the interface specification, section Relock.
+   * - relock_armed
+     - The same with the tile armed, so that the tile has taken part of the fill when the
+       relock cuts it.
+
+The runs relock_unarmed and relock_armed come with release 1.2 as a patch to the testbench and
+run on the patched copy of the RTL. They are meant to fail on their time-out with the RTL of
+release 1.1 and to pass on the patched copy, and the ECO's run record gives their results.
 
 The core clock runs at 1.0 GHz (reference of 100 MHz times 10), ``axil_clk`` at 500 MHz, and
 the scan clock is not toggled in functional runs. The testbench must drive and sample the

@@ -1,6 +1,9 @@
 # Column flow, and the tile views it reads
 
 COLUMN_BUILD := build/column
+# The folder whose final files the hand-off, the scan check and the floorplan check read: release 1.1's column by
+# default, and the relock ECO's for release 1.2.
+COLUMN_FINAL ?= $(COLUMN_BUILD)
 COLUMN_LOGS := $(COLUMN_BUILD)/logs
 COLUMN_REPORTS := $(COLUMN_BUILD)/reports
 COLUMN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

@@ -7,8 +7,8 @@ HANDOFF_THREADS := 6
 PLL_BUILT := build/pll
 
 # The final files of both levels are named by absolute path, which no flow rule matches, so that make only checks
-# that they exist and never rebuilds a level for the hand-off.
-HANDOFF_COLUMN := $(abspath build/column)/final
+# that they exist and never rebuilds a level for the hand-off. The column's come from COLUMN_FINAL.
+HANDOFF_COLUMN := $(abspath $(COLUMN_FINAL))/final
 HANDOFF_TILE := $(abspath build/tile)/final
 HANDOFF_TILE_VIEWS := $(abspath build/tile/views)
 HANDOFF_SOURCES := $(addprefix $(HANDOFF_COLUMN).,odb gds v spef) $(addprefix $(HANDOFF_TILE).,gds v) \
@@ -30,9 +30,9 @@ handoff: $(HANDOFF_SOURCES) pll-views
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	@mkdir -p $(HANDOFF_DIR)/column $(HANDOFF_DIR)/tile $(HANDOFF_DIR)/pll $(HANDOFF_WORK)
 # column layout, whose GDS already holds the tile's cells
-	cp build/column/final.gds $(HANDOFF_DIR)/column/tmt_column.gds
+	cp $(COLUMN_FINAL)/final.gds $(HANDOFF_DIR)/column/tmt_column.gds
 # netlists and abstract
-	$(call handoff_run,views,COLUMN_BUILD=build/column TILE_VIEWS=build/tile/views THREADS=$(HANDOFF_THREADS) \
+	$(call handoff_run,views,COLUMN_BUILD=$(COLUMN_FINAL) TILE_VIEWS=build/tile/views THREADS=$(HANDOFF_THREADS) \
 	  HANDOFF_OUT=$(HANDOFF_WORK) openroad -no_init -exit flow/column/handoff_views.tcl)
 	cp $(HANDOFF_WORK)/tmt_column.v $(HANDOFF_WORK)/tmt_column_phys.v $(HANDOFF_DIR)/column/
 	python3 flow/column/handoff.py lef $(HANDOFF_WORK)/tmt_column_abstract.lef $(HANDOFF_WORK)/tmt_column_shapes.txt \
@@ -40,14 +40,14 @@ handoff: $(HANDOFF_SOURCES) pll-views
 # timing models, late and early, and the forwarded clocks' edges, one corner a session
 	@for corner in SS TT FF; do \
 	  echo "handoff: liberty $$corner"; \
-	  COLUMN_BUILD=build/column TILE_VIEWS=build/tile/views THREADS=$(HANDOFF_THREADS) HANDOFF_CORNER=$$corner \
+	  COLUMN_BUILD=$(COLUMN_FINAL) TILE_VIEWS=build/tile/views THREADS=$(HANDOFF_THREADS) HANDOFF_CORNER=$$corner \
 	    HANDOFF_OUT=$(HANDOFF_DIR)/column HANDOFF_WORK=$(HANDOFF_WORK) openroad -no_init -exit \
 	    flow/column/handoff_liberty.tcl > $(HANDOFF_WORK)/liberty_$$corner.log 2>&1 \
 	    || { tail -n 30 $(HANDOFF_WORK)/liberty_$$corner.log; echo "handoff: liberty $$corner failed"; exit 1; }; \
 	  grep -h '^handoff' $(HANDOFF_WORK)/liberty_$$corner.log | sed 's/^/  /'; \
 	done
 # The kit has one set of extraction rules, so every corner gets the flow's one extraction.
-	for corner in SS TT FF; do cp build/column/final.spef $(HANDOFF_DIR)/column/tmt_column_$$corner.spef; done
+	for corner in SS TT FF; do cp $(COLUMN_FINAL)/final.spef $(HANDOFF_DIR)/column/tmt_column_$$corner.spef; done
 # constraints for the chip top, one file a mode and corner with that corner's clock latencies
 	@for corner in ss tt ff; do for mode in func shift; do \
 	  python3 flow/column/handoff.py sdc flow/column/handoff_$$mode.sdc $(HANDOFF_DIR)/column/tmt_column_$${mode}_$$corner.sdc \

@@ -11,7 +11,7 @@ tile-picture: build/tile/final.odb
 	python3 flow/common/picture.py build/tile/final.def doc/images/tile_final.png $(addprefix --lef ,$(PICTURE_LEF))
 
 # draw the routed column, with the tiles and the PLL as blocks
-column-picture: build/column/final.odb
+column-picture: $(COLUMN_FINAL)/final.odb
 	@mkdir -p doc/images
-	python3 flow/common/picture.py build/column/final.def doc/images/column_final.png --size 640 \
+	python3 flow/common/picture.py $(COLUMN_FINAL)/final.def doc/images/column_final.png --size 640 \
 	  $(addprefix --lef ,$(PICTURE_LEF) build/tile/views/tmt_tile.lef views/tmt_pll/tmt_pll.lef)

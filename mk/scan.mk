@@ -14,7 +14,7 @@ SCAN_SHIFT := python3 flow/common/scan_shift.py --bench tests/scan/tmt_scan_tb.s
 # was built with. The flow's files are named in recipes only and never as prerequisites, so that no scan target can
 # start a flow step.
 SCAN_TILE_NETLIST ?= $(wildcard build/tile/final.v)
-SCAN_COLUMN_NETLIST ?= $(wildcard build/column/final.v)
+SCAN_COLUMN_NETLIST ?= $(wildcard $(COLUMN_FINAL)/final.v)
 SCAN_COLUMN_TILE ?= $(firstword $(wildcard build/tile/final.v) $(SCAN_DIR)/tile.v)
 SCAN_TILE_SOURCE := $(if $(SCAN_TILE_NETLIST),--netlist $(SCAN_TILE_NETLIST),--odb build/tile/4_place.odb --netlist $(SCAN_DIR)/tile.v)
 SCAN_COLUMN_SOURCE := $(if $(SCAN_COLUMN_NETLIST),--netlist $(SCAN_COLUMN_NETLIST),--odb build/column/4_place.odb --netlist $(SCAN_DIR)/column.v)

@@ -57,3 +57,6 @@ make-signoff-r6,7f680f3,tile,ECO stage routed and extracted,101.8,0.0,13.0,0,0,3
 make-signoff-r6,7f680f3,column,ECO stage routed and extracted,30.9,0.0,7.1,0,0,2119.6,14743,,3.7
 make-signoff-r7,8e2b4a9,tile,ECO stage routed and extracted,101.5,0.0,13.0,0,0,3468.7,25144,56.5,1.7
 make-signoff-r7,8e2b4a9,column,ECO stage routed and extracted,46.6,0.0,8.0,0,0,2097.6,14657,,4.1
+eco-relock-r1,uncommitted,column,relock ECO routed and extracted,-388.8,,7.3,,,,,,
+eco-relock-r2,uncommitted,column,relock ECO routed and extracted,-737.0,,8.0,,,,,,
+eco-relock-r3,uncommitted,column,relock ECO routed and extracted,46.9,0.0,7.7,,,2097.1,14653,83.5,4.0

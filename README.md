@@ -13,6 +13,16 @@ spine, the PLL in its ring at the northwest corner, the spine's cells between th
 collector (teal) at the spine's foot, pins red. flow/common/picture.py draws it from the final DEF (`make
 column-picture`, and `make tile-picture` for the tile into doc/images/tile_final.png, which release 1.1 left unchanged).
 
+**Release 1.2: in progress, not signed off.** Release 1.2 removes the relock hang of release 1.1 (a fill to a tile
+with nothing armed held a relock until `ref_rst_n`) by a functional ECO on release 1.1's routed column: the
+distributor stops taking beats as soon as a relock is requested, and the rest of a cut packet is dropped after the
+release (the interface specification, section Relock). rtl/ and the flow still build release 1.1; the RTL, bench and
+model changes are patches in eco/relock/, which `make relock-finish` applies to a copy, resynthesizes with the
+release's script and swaps into build/column/final.odb, writing build/column_relock. The ECO's development run
+(eco-relock-r3, [runs/eco-relock-r3.rst](runs/eco-relock-r3.rst)) is described there with its sign-off run. The
+clean `make signoff` of release 1.2, its release runs and its fault checks have not run, so release 1.2 is not
+signed off, and release 1.1 below is the signed-off release.
+
 **Release 1.1, commit 8e2b4a9: signed off.** One `make signoff` from a clean checkout of 8e2b4a9 (make-signoff-r7,
 [runs/release-1.1.rst](runs/release-1.1.rst)), with `build/` linked to an empty cache folder, built both levels and
 the hand-off views and passed every step: `SIGNOFF PASS tile: 29 passed`, `SIGNOFF PASS column: 31 passed`, `CHECK
@@ -93,13 +103,31 @@ Closed:
   early and late latency against `core_clk_out`, applied at a chip top around the models by `make handoff-check`.
 - The [integration notes](doc/integration.rst) for the chip integrator, with the hand-off views.
 
-Open: nothing in signoff/pending. What the release record lists as not run stands
+Open for release 1.1: nothing. What its release record lists as not run stands
 ([runs/release-1.1.rst](runs/release-1.1.rst), What was not run).
+
+Open for release 1.2 (signoff/pending and [runs/eco-relock-r3.rst](runs/eco-relock-r3.rst)):
+
+- The ECO's sign-off run on its first three-gate database failed routing, drc and lvs because the splice lost the
+  router's patches (28 patches written at the origin), and frozen until the removed gates were listed. The splice
+  now takes the patches from the scratch route's DEF; the rebuilt database has the same timing (+46.9 ps setup at
+  SS, +7.7 ps hold at FF in the ECO's own reports) and passed frozen (3 cells added, 7 removed, 19 nets rerouted),
+  but no full sign-off run yet. Equivalence against the resynthesized
+  patched column, timing, goals, crossings, bench, coverage and rtl passed on the first database.
+- runs/signoff.csv has no column_relock rows until a `--record` run.
+- Not run for release 1.2: the clean `make signoff`, the release runs, the project's own checks on the ECO's
+  database, its hand-off and read-back, check-faults, scan-faults and handoff-faults, and a fresh sign-off run of
+  the tile and base column configurations (their files and builds are release 1.1's, unchanged since
+  make-signoff-r7).
+- The bench's relock bound (45 reference cycles) rests on the PLL model's 32-cycle lock, and is checked only with no
+  egress packet under way.
 
 Known weaknesses, each found by a run or by reading the design:
 
-- A detailed route in a new session over an existing route starts over on the whole die, so both ECO stages route
-  every net again along the kept guides when they have anything to repair (about half an hour at the column). The
+- A detailed route in a new session over an existing route starts over on the whole die, so both timing ECO stages
+  route every net again along the kept guides when they have anything to repair (about half an hour at the column).
+  The relock ECO avoids it: it routes only its 12 changed nets in a scratch session with every other net held as
+  special wires, and splices their wires back (eco-relock-r3). The
   column's second repair, of slew on the new wires, routes only its touched nets in the same session (4 minutes).
 - extract_parasitics drops the wires' patches, so a stage that extracts must write its database first or extract in a
   session of its own. The column's ECO stage broke this once (make-signoff-r4) and now extracts in its own session;
@@ -128,10 +156,13 @@ Known weaknesses, each found by a run or by reading the design:
   that neither changes an output in functional mode; the sign-off's own proof did not finish for them.
 - The AXI4-Lite reset fault (design review C8) was found by the sign-off's gate-level run from one random initial
   state; no directed bench run forces the slave's power-up state.
-- A relock waits for the current ingress packet to end, so software must arm every tile it sends fills to before it
-  writes PLL_CFG. `ref_rst_n` clears the in-packet flags, so the stream partners must restart their packets with it.
+- In release 1.1 a relock waits for the current ingress packet to end, so software must arm every tile it sends
+  fills to before it writes PLL_CFG; release 1.2 removes that rule. `ref_rst_n` clears the in-packet flags, so the
+  stream partners must restart their packets with it.
 - The level scripts repeat their opening lines and the filler list, and the two placement scripts repeat their
-  constraint checks and scan swap; they are not shared in flow/common.
+  constraint checks and scan swap; they are not shared in flow/common. The relock ECO's scripts repeat the column
+  ECO stage's opening lines and its legalization with kept cells locked (eco/relock/repair.tcl, patch.tcl), and
+  route.py and splice.py share their walk over a wire's shapes.
 
 ## Use
 
@@ -142,8 +173,10 @@ cache folder.
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks of every landing (CI runs it through `.ci/run`; about 17 minutes from a clean checkout): the sign-off command's lock, design, bench, coverage and mutants checks, the tile through global placement, the floorplan check, and the early sign-off of both levels |
-| `make signoff` | the tile to GDS; its sign-off run beside the column's build to GDS; the column's run; the project's own checks, in three chains side by side; logs in build/signoff/logs, results in build/signoff/result.txt |
+| `make test` | the checks of every landing (CI runs it through `.ci/run`): the sign-off command's lock, design, bench, coverage and mutants checks, the patched copy's lock, design and bench checks, the tile through global placement, the floorplan check, and the early sign-off of both levels |
+| `make signoff` | release 1.2: the tile to GDS; its sign-off run beside the column's build to GDS; the column's run beside the relock ECO, the hand-off from the ECO's database and the ECO's sign-off run (signoff/column_relock.toml); the project's own checks on the ECO's database, in three chains side by side; logs in build/signoff/logs, results in build/signoff/result.txt |
+| `make relock-finish`, `make relock-copy` | the relock ECO into build/column_relock: the patched copy of the sources in build/relock, its synthesis, the changed cone, repair of the new cells at SS and FF, the route of the changed nets alone, fill, the final files and GDS; `COLUMN_FINAL=build/column_relock` points the hand-off, scan and floorplan rules at its database |
+| `make relock-bench`, `make relock-bench-base` | the patched copy's bench (the twelve runs, relock_unarmed and relock_armed among them), and the same bench over release 1.1's RTL, which must fail on the two new runs |
 | `make tile-finish`, `make column-finish` | each level to its final database, netlist, SPEF and GDS, one saved database a stage; the ECO stages are `make tile-eco` and `make column-eco`; after a change to the column's power grid, `make column-pdn COLUMN_WRITE_BUMPS=1` writes the sign-off's bump feed points (signoff/column.bumps.toml) anew |
 | `make handoff`, `make handoff-check`, `make handoff-faults` | the hand-off folder in build/handoff from both final databases (the column's GDS with the tile's merged in, netlists, SPEF, chip-top SDC, abstract LEF, Liberty models at SS, TT and FF, the tile's and the PLL's views, a manifest), its read-back, which also applies both modes' chip-top SDC at a chip top around the models, and that read-back on bad inputs; `make pll-views` writes the PLL's views from their generator into build/pll, which the sign-off compares with the committed ones; see the [integration notes](doc/integration.rst) |
 | `make tile-views` | the tile's abstract LEF and Liberty at SS, TT and FF, and its clock insertion |
