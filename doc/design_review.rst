@@ -289,11 +289,15 @@ runs and checks of release 1.2 that cover them, and the ECO's run records give t
        make-signoff-r7) with no repair allowed on the frozen clock tree.
      - high
      - The ECO routes only the nets whose pins changed, in a scratch session read from the
-       DEF with every other net special and its wiring in place, and splices the new wiring
-       into the patched database. It writes the list of changed nets, which bounds
-       ``nets_rerouted``, and both forwarded clocks are measured again on its database.
+       DEF with every other net dont_touch and its wiring in place, and splices the new
+       wiring into the patched database. It writes the list of changed nets, which bounds
+       ``nets_rerouted``, and both forwarded clocks are measured again on its database. The
+       first form held the other nets as special wires, against which the router judges no
+       corner spacing; eco-relock-r4's sign-off run found four M3 corner-spacing misses so,
+       and the scratch session now also checks that every kept net leaves it unchanged.
      - the ECO's run records ``runs/eco-relock-rN`` (``nets_rerouted`` against the list of
-       changed nets); ``make check-clock`` on the ECO's database
+       changed nets, routing and drc of the ECO's sign-off run); ``make check-clock`` on the
+       ECO's database
    * - G2
      - The changed logic is the fan-in of the distributor's ready register
        (``s_axis_tvalid``, ``s_axis_tlast``, the resets and the spine foot's link ready),

@@ -13,6 +13,20 @@ column,setup_slack_ns,0.046638
 column,synth_cells,11291
 column,timed_endpoints,13985
 column,wire_length_um,275825
+column_relock,bench_mac_permille,982
+column_relock,cell_area_um2,2097.13
+column_relock,core_area_um2,172511
+column_relock,die_area_um2,172687
+column_relock,excepted_endpoints,137
+column_relock,exceptions,19
+column_relock,hold_slack_ns,0.007676
+column_relock,max_delays_ns,1
+column_relock,period_ns,10
+column_relock,power_mw,590.126
+column_relock,setup_slack_ns,0.04682
+column_relock,synth_cells,11292
+column_relock,timed_endpoints,13985
+column_relock,wire_length_um,275408
 tile,bench_mac_permille,982
 tile,cell_area_um2,3468.71
 tile,core_area_um2,16234.1

@@ -1,15 +1,56 @@
 # Relock ECO: route the changed nets in a scratch session
 #
 # A detailed route in a new session starts over on every net it may route, so this session reads the patched
-# layout from its DEF and makes every other net special, with its wires as special wires that the routers only
-# avoid. Only the changed nets are then routed, and the splice step copies their wires into the patched database.
-# Reading the database instead of the DEF stopped the router here, as it does on that flow.
+# layout from its DEF and marks every other net dont_touch: the router keeps such a net's wires as they are and
+# routes only the changed nets, against the kept wires under every rule. The splice step then copies the changed
+# nets' wires into the patched database. Reading the database instead of the DEF stopped the router here, as it does
+# on that flow. An earlier form of this step held the other nets as special wires, which the router and its checker
+# only avoid: they do not judge corner spacing against them, and eco-relock-r4's sign-off run found four M3
+# corner-spacing misses between a rerouted net and kept wires.
 
 import os
+import re
 import sys
 
-import odb
-from openroad import Design, Tech
+
+def def_nets(path):
+    """Each regular net's text in a DEF, keyed by name, with the TAPER flag left out: the writer marks a via on a
+    net with a non-default rule as TAPER or not, by how it was read, for the same shapes."""
+    nets, name, inside = {}, None, False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                inside = True
+            elif line.startswith("END NETS"):
+                break
+            elif inside:
+                start = re.match(r"\s*- (\S+) ", line)
+                if start:
+                    name = start.group(1)
+                    nets[name] = []
+                if name is not None:
+                    nets[name].append(line.strip().replace(" TAPER", ""))
+    return {name: "\n".join(lines) for name, lines in nets.items()}
+
+
+def compare_kept(before, after, changed):
+    """The kept nets must leave the scratch route with the wires they came with."""
+    old, new = def_nets(before), def_nets(after)
+    if not old:
+        sys.exit(f"route: no nets read from {before}")
+    moved = sorted(name for name in old if name not in changed and old[name] != new.get(name))
+    if moved:
+        sys.exit(f"route: {len(moved)} kept nets differ after the route, first {moved[0]}")
+    print(f"route: {len(old) - len(changed & old.keys())} kept nets have the wires they came with")
+
+
+# route.py --compare BEFORE.def AFTER.def NETS.txt: the kept-net comparison alone
+if len(sys.argv) == 5 and sys.argv[1] == "--compare":
+    with open(sys.argv[4]) as handle:
+        compare_kept(sys.argv[2], sys.argv[3], {line.strip() for line in handle if line.strip()})
+    sys.exit(0)
+
+from openroad import Design, Tech  # noqa: E402  (the comparison above runs without OpenROAD)
 
 build = os.environ["ECO_BUILD"]
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7")
@@ -29,9 +70,8 @@ block = design.getBlock()
 with open(os.path.join(build, "route_nets.txt")) as handle:
     changed = {line.strip() for line in handle if line.strip()}
 
-# Hold every other net with its present shapes.
+# Keep every other net as it is.
 held = 0
-shapes = 0
 for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND") or net.isSpecial():
         continue
@@ -40,27 +80,9 @@ for net in block.getNets():
         if net.getWire() is not None:
             sys.exit(f"route: changed net {name} still has wires")
         continue
-    wire = net.getWire()
-    if wire is None:
-        continue
-    special = odb.dbSWire_create(net, "ROUTED")
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    while paths.getNextPath(path):
-        shape = odb.dbWirePathShape()
-        while paths.getNextShape(shape):
-            box = shape.shape
-            if box.isVia():
-                via = box.getTechVia() or box.getVia()
-                odb.dbSBox_create(special, via, shape.point.getX(), shape.point.getY(), "NONE")
-            else:
-                odb.dbSBox_create(special, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
-            shapes += 1
-    odb.dbWire_destroy(wire)
-    net.setSpecial()
+    net.setDoNotTouch(True)
     held += 1
-print(f"route: held {held} nets with {shapes} shapes, routing {len(changed)} changed nets")
+print(f"route: held {held} nets dont_touch, routing {len(changed)} changed nets")
 missing = [name for name in changed if block.findNet(name) is None]
 if missing:
     sys.exit(f"route: {len(missing)} changed nets are missing from the DEF, first {missing[0]}")
@@ -80,3 +102,4 @@ for command in [
 design.evalTclString(f"write_db {build}/route_scratch.odb")
 design.evalTclString(f"write_def {build}/route_scratch.def")
 print(f"route: wrote {build}/route_scratch.odb and route_scratch.def")
+compare_kept(os.path.join(build, "route_in.def"), os.path.join(build, "route_scratch.def"), changed)

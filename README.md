@@ -18,10 +18,15 @@ with nothing armed held a relock until `ref_rst_n`) by a functional ECO on relea
 distributor stops taking beats as soon as a relock is requested, and the rest of a cut packet is dropped after the
 release (the interface specification, section Relock). rtl/ and the flow still build release 1.1; the RTL, bench and
 model changes are patches in eco/relock/, which `make relock-finish` applies to a copy, resynthesizes with the
-release's script and swaps into build/column/final.odb, writing build/column_relock. The ECO's development run
-(eco-relock-r3, [runs/eco-relock-r3.rst](runs/eco-relock-r3.rst)) is described there with its sign-off run. The
-clean `make signoff` of release 1.2, its release runs and its fault checks have not run, so release 1.2 is not
-signed off, and release 1.1 below is the signed-off release.
+release's script and swaps into build/column/final.odb, writing build/column_relock: 3 gates added, 7 dead gates
+removed, 12 changed nets routed alone and spliced back. A full `make signoff` of commit 164248d from a clean
+checkout (make-signoff-r8, [runs/eco-relock-r4.rst](runs/eco-relock-r4.rst)) passed the tile, the base column, the
+hand-off from the ECO's database and every project check on that database, and failed column_relock on four M3
+corner-spacing misses of one rerouted net (and on pending rows that no longer covered anything). The scratch route
+now holds the kept nets dont_touch; on that database (eco-relock-r5, [runs/eco-relock-r5.rst](runs/eco-relock-r5.rst))
+the sign-off gave `SIGNOFF PASS column_relock` in a `--record` run, which wrote its figures to runs/signoff.csv.
+The clean `make signoff` of release 1.2 at the commit that carries this mend, its release runs and its fault checks
+have not run, so release 1.2 is not signed off, and release 1.1 below is the signed-off release.
 
 **Release 1.1, commit 8e2b4a9: signed off.** One `make signoff` from a clean checkout of 8e2b4a9 (make-signoff-r7,
 [runs/release-1.1.rst](runs/release-1.1.rst)), with `build/` linked to an empty cache folder, built both levels and
@@ -106,19 +111,13 @@ Closed:
 Open for release 1.1: nothing. What its release record lists as not run stands
 ([runs/release-1.1.rst](runs/release-1.1.rst), What was not run).
 
-Open for release 1.2 (signoff/pending and [runs/eco-relock-r3.rst](runs/eco-relock-r3.rst)):
+Open for release 1.2 ([runs/eco-relock-r4.rst](runs/eco-relock-r4.rst), [runs/eco-relock-r5.rst](runs/eco-relock-r5.rst)):
 
-- The ECO's sign-off run on its first three-gate database failed routing, drc and lvs because the splice lost the
-  router's patches (28 patches written at the origin), and frozen until the removed gates were listed. The splice
-  now takes the patches from the scratch route's DEF; the rebuilt database has the same timing (+46.9 ps setup at
-  SS, +7.7 ps hold at FF in the ECO's own reports) and passed frozen (3 cells added, 7 removed, 19 nets rerouted),
-  but no full sign-off run yet. Equivalence against the resynthesized
-  patched column, timing, goals, crossings, bench, coverage and rtl passed on the first database.
-- runs/signoff.csv has no column_relock rows until a `--record` run.
-- Not run for release 1.2: the clean `make signoff`, the release runs, the project's own checks on the ECO's
-  database, its hand-off and read-back, check-faults, scan-faults and handoff-faults, and a fresh sign-off run of
-  the tile and base column configurations (their files and builds are release 1.1's, unchanged since
-  make-signoff-r7).
+- The clean `make signoff` of release 1.2 at the commit that routes the changed nets against dont_touch kept nets,
+  the release runs of the sign-off command on that build, and check-faults, scan-faults and handoff-faults on it.
+  make-signoff-r8 ran every step of `make signoff` at 164248d, with the scratch route's earlier form; its tile and
+  base column passed, and so did every project check on the ECO's database and the hand-off from it.
+- signoff/pending lists nothing.
 - The bench's relock bound (45 reference cycles) rests on the PLL model's 32-cycle lock, and is checked only with no
   egress packet under way.
 
@@ -126,8 +125,9 @@ Known weaknesses, each found by a run or by reading the design:
 
 - A detailed route in a new session over an existing route starts over on the whole die, so both timing ECO stages
   route every net again along the kept guides when they have anything to repair (about half an hour at the column).
-  The relock ECO avoids it: it routes only its 12 changed nets in a scratch session with every other net held as
-  special wires, and splices their wires back (eco-relock-r3). The
+  The relock ECO avoids it: it routes only its 12 changed nets in a scratch session with every other net held
+  dont_touch, in 5.7 minutes at 6 threads, and splices their wires back (eco-relock-r5). Held as special wires
+  instead, the kept nets were not judged for corner spacing, and the sign-off found four misses (eco-relock-r4). The
   column's second repair, of slew on the new wires, routes only its touched nets in the same session (4 minutes).
 - extract_parasitics drops the wires' patches, so a stage that extracts must write its database first or extract in a
   session of its own. The column's ECO stage broke this once (make-signoff-r4) and now extracts in its own session;
@@ -162,7 +162,7 @@ Known weaknesses, each found by a run or by reading the design:
 - The level scripts repeat their opening lines and the filler list, and the two placement scripts repeat their
   constraint checks and scan swap; they are not shared in flow/common. The relock ECO's scripts repeat the column
   ECO stage's opening lines and its legalization with kept cells locked (eco/relock/repair.tcl, patch.tcl), and
-  route.py and splice.py share their walk over a wire's shapes.
+  route.py and cone.py each read one section of a DEF with the same loop.
 
 ## Use
 
