@@ -73,7 +73,22 @@ and the patched distributor for the four-state reset, as make signoff runs them,
 - ``make handoff`` and ``make handoff-check`` from this database: ``CHECK PASS handoff``.
 - ``make handoff-faults`` and ``make scan-faults`` rejected every planted fault.
 
-``make check-faults`` and the release run of the sign-off command on this build had not ended when this record was first written.
+- ``make check-faults`` on this build: ``check-faults: every check rejected its bad input``.
+- ``make relock-bench-base`` on this checkout: the bench over release 1.1's RTL passed 14 of 16 items and failed
+  relock_unarmed and relock_armed on their time-out ("the relock did not end within 45 reference cycles of the
+  PLL_CFG write response: the core clock never stopped"), and the target printed ``relock: the new runs fail on
+  release 1.1's RTL``.
+
+Release run on this build
+-------------------------
+
+``signoff run signoff/column_relock.toml --release -j 8 --out build/release/column_relock``, from 19:29 to 20:08
+UTC, after the ``--record`` run had written runs/signoff.csv::
+
+   SIGNOFF PASS column_relock: 32 passed; not applicable: antenna, faults
+
+record passed 16 of 16 items against the rows that the ``--record`` run wrote. This release run is on the
+development build named above, not on a clean ``make signoff`` of the commit, so it does not make release 1.2.
 
 This is a development build: its tile and base column came from make-signoff-r8's clean checkout of 164248d, and
 its ECO from this commit's scripts. Release 1.2 needs one clean ``make signoff`` at a commit that carries the

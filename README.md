@@ -24,9 +24,12 @@ checkout (make-signoff-r8, [runs/eco-relock-r4.rst](runs/eco-relock-r4.rst)) pas
 hand-off from the ECO's database and every project check on that database, and failed column_relock on four M3
 corner-spacing misses of one rerouted net (and on pending rows that no longer covered anything). The scratch route
 now holds the kept nets dont_touch; on that database (eco-relock-r5, [runs/eco-relock-r5.rst](runs/eco-relock-r5.rst))
-the sign-off gave `SIGNOFF PASS column_relock` in a `--record` run, which wrote its figures to runs/signoff.csv.
-The clean `make signoff` of release 1.2 at the commit that carries this mend, its release runs and its fault checks
-have not run, so release 1.2 is not signed off, and release 1.1 below is the signed-off release.
+the sign-off gave `SIGNOFF PASS column_relock: 31 passed` in a `--record` run, which wrote its figures to
+runs/signoff.csv, and `SIGNOFF PASS column_relock: 32 passed` in a `--release` run; every project check, the
+hand-off and its read-back, check-faults, scan-faults and handoff-faults passed on that development build. The
+clean `make signoff` of release 1.2 at a commit that carries this mend (about three and a half hours, as
+make-signoff-r8 took) has not run, so release 1.2 is not signed off, and release 1.1 below is the signed-off
+release.
 
 **Release 1.1, commit 8e2b4a9: signed off.** One `make signoff` from a clean checkout of 8e2b4a9 (make-signoff-r7,
 [runs/release-1.1.rst](runs/release-1.1.rst)), with `build/` linked to an empty cache folder, built both levels and
@@ -113,8 +116,9 @@ Open for release 1.1: nothing. What its release record lists as not run stands
 
 Open for release 1.2 ([runs/eco-relock-r4.rst](runs/eco-relock-r4.rst), [runs/eco-relock-r5.rst](runs/eco-relock-r5.rst)):
 
-- The clean `make signoff` of release 1.2 at the commit that routes the changed nets against dont_touch kept nets,
+- The clean `make signoff` of release 1.2 at a commit that routes the changed nets against dont_touch kept nets,
   the release runs of the sign-off command on that build, and check-faults, scan-faults and handoff-faults on it.
+  Each of these passed on eco-relock-r5's development build, whose tile and base column came from make-signoff-r8.
   make-signoff-r8 ran every step of `make signoff` at 164248d, with the scratch route's earlier form; its tile and
   base column passed, and so did every project check on the ECO's database and the hand-off from it.
 - signoff/pending lists nothing.
