@@ -14,7 +14,8 @@ specification and the interface specification.
 Every bench run named in rows R1 to F2 passes on the RTL of release 1.1 (run record
 mutants-r2). Both Murphi models passed on release 1.0 (``make model``). They model neither
 clock nor reset timing, and they were not run again for release 1.1. Rows H1 to G3 name the
-runs and checks of release 1.2 that cover them, and the ECO's run records give their results.
+runs and checks of release 1.2 that cover them, and the ECO's run records and the record of
+release 1.2 give their results.
 
 .. list-table::
    :header-rows: 1

@@ -8,28 +8,26 @@ the [specification](doc/spec.rst), and its ports and registers in the [interface
 
 ![Routed column](doc/images/column_final.png)
 
-The routed column of release 1.1 (make-signoff-r7): eight tiles (blue), west unmirrored and east mirrored, facing the
-spine, the PLL in its ring at the northwest corner, the spine's cells between the tiles and the distributor (green) and
-collector (teal) at the spine's foot, pins red. flow/common/picture.py draws it from the final DEF (`make
-column-picture`, and `make tile-picture` for the tile into doc/images/tile_final.png, which release 1.1 left unchanged).
+The routed column of release 1.2 (make-signoff-r9, the relock ECO's database build/column_relock): eight tiles (blue),
+west unmirrored and east mirrored, facing the spine, the PLL in its ring at the northwest corner, the spine's cells
+between the tiles and the distributor (green) and collector (teal) at the spine's foot, pins red.
+flow/common/picture.py draws it from the final DEF (`make column-picture COLUMN_FINAL=build/column_relock`, and `make
+tile-picture` for the tile into doc/images/tile_final.png, which releases 1.1 and 1.2 left unchanged).
 
-**Release 1.2: in progress, not signed off.** Release 1.2 removes the relock hang of release 1.1 (a fill to a tile
-with nothing armed held a relock until `ref_rst_n`) by a functional ECO on release 1.1's routed column: the
-distributor stops taking beats as soon as a relock is requested, and the rest of a cut packet is dropped after the
-release (the interface specification, section Relock). rtl/ and the flow still build release 1.1; the RTL, bench and
-model changes are patches in eco/relock/, which `make relock-finish` applies to a copy, resynthesizes with the
-release's script and swaps into build/column/final.odb, writing build/column_relock: 3 gates added, 7 dead gates
-removed, 12 changed nets routed alone and spliced back. A full `make signoff` of commit 164248d from a clean
-checkout (make-signoff-r8, [runs/eco-relock-r4.rst](runs/eco-relock-r4.rst)) passed the tile, the base column, the
-hand-off from the ECO's database and every project check on that database, and failed column_relock on four M3
-corner-spacing misses of one rerouted net (and on pending rows that no longer covered anything). The scratch route
-now holds the kept nets dont_touch; on that database (eco-relock-r5, [runs/eco-relock-r5.rst](runs/eco-relock-r5.rst))
-the sign-off gave `SIGNOFF PASS column_relock: 31 passed` in a `--record` run, which wrote its figures to
-runs/signoff.csv, and `SIGNOFF PASS column_relock: 32 passed` in a `--release` run; every project check, the
-hand-off and its read-back, check-faults, scan-faults and handoff-faults passed on that development build. The
-clean `make signoff` of release 1.2 at a commit that carries this mend (about three and a half hours, as
-make-signoff-r8 took) has not run, so release 1.2 is not signed off, and release 1.1 below is the signed-off
-release.
+**Release 1.2, commit 95492fb: signed off.** One `make signoff` from a clean checkout of 95492fb (make-signoff-r9,
+[runs/release-1.2.rst](runs/release-1.2.rst)), with `build/` linked to an empty cache folder, from 20:25 to 23:47 UTC
+on 2026-12-24, passed every step: it built release 1.1's tile and column and signed them off (`SIGNOFF PASS tile: 29
+passed`, `SIGNOFF PASS column: 31 passed`), applied the relock ECO to the column's final database (3 gates added, 7
+dead gates removed, 12 changed nets routed alone against the kept wires and spliced back), built the hand-off from
+the ECO's database and read it back (`CHECK PASS handoff`), signed off the ECO's database (`SIGNOFF PASS
+column_relock: 32 passed`, setup +46.8 ps at SS and hold +7.7 ps at FF), and passed every project check on it. The
+release runs of the sign-off command on that build passed at all three configurations, and `make check-faults`, `make
+scan-faults` and `make handoff-faults` passed on it. Release 1.2 removes the relock hang of release 1.1 (a fill to a
+tile with nothing armed held a relock until `ref_rst_n`): the distributor stops taking beats as soon as a relock is
+requested, and the rest of a cut packet is dropped after the release (the interface specification, section Relock).
+rtl/ and the flow still build release 1.1; the RTL, bench and model changes are patches in eco/relock/, which `make
+relock-finish` applies to a copy, resynthesizes with the release's script and swaps into build/column/final.odb,
+writing build/column_relock. The commits after 95492fb change documents, run records and the layout picture only.
 
 **Release 1.1, commit 8e2b4a9: signed off.** One `make signoff` from a clean checkout of 8e2b4a9 (make-signoff-r7,
 [runs/release-1.1.rst](runs/release-1.1.rst)), with `build/` linked to an empty cache folder, built both levels and
@@ -42,8 +40,7 @@ arrival at the stream port registers, and `axil_clk_out` +7.7 ps at SS and +0.4 
 the AXI4-Lite port registers, against 10 ps; `axil_clk_out` leads `core_clk_out` by 19.4 ps at SS and 66.3 ps at FF.
 The release runs of the sign-off command on that build gave `SIGNOFF PASS tile: 29
 passed` and `SIGNOFF PASS column: 31 passed`, and `make check-faults`, `make scan-faults` and `make handoff-faults`
-passed on it. The commits after 8e2b4a9 change documents, run records, the layout picture and
-runs/signoff.csv only.
+passed on it. Release 1.2 applies its relock ECO to this release's routed column.
 
 **Release 1.0, commit 7f680f3: not signed off, and still buildable from that commit.** One `make signoff` from a
 clean checkout of 7f680f3 (make-signoff-r6, [runs/release-1.0.rst](runs/release-1.0.rst)) gave `SIGNOFF PASS tile:
@@ -55,32 +52,34 @@ clock alone.
 
 ## Targets
 
-Figures are release 1.1's, from make-signoff-r7 (commit 8e2b4a9): the sign-off runs of both levels and the project's
-own checks in that run, each of which printed the figure in its log (build/signoff/logs). Figures marked *estimate*
-rest on the SRAM's typical-only timing view, on its stated 5 mW, or on the tile's Liberty and abstract at the column
-level. Records are in [runs](runs/).
+Figures are release 1.2's, from make-signoff-r9 (commit 95492fb): the sign-off runs of the tile, the column and the
+ECO's database (column_relock) and the project's own checks in that run, each of which printed the figure in its log
+(build/signoff/logs). The column's figures are column_relock's, the delivered database; the base column's run gave
+setup +46.6 ps and hold +8.0 ps, as in release 1.1. Figures marked *estimate* rest on the SRAM's typical-only timing
+view, on its stated 5 mW, or on the tile's Liberty and abstract at the column level. Records are in [runs](runs/).
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Sustained MACs per tile, 32x64x64 product | at least 875 per mille | 982 per mille | bench `workload`, both sign-off runs of make-signoff-r7 | met |
-| Setup at SS, 5% OCV, 30 ps uncertainty, tile | 1.0 GHz | +101.5 ps in `func` (paths at the SRAMs are an estimate) | make-signoff-r7 | met |
-| Hold at FF (and SS, TT), tile | met | +13.0 ps at FF, both modes | make-signoff-r7 | met |
-| Setup at SS, column top | 1.0 GHz | +46.6 ps at SS in `func`, +679.0 ps in `shift` (an estimate, on the tile's Liberty) | make-signoff-r7 | met |
-| Hold, column top | met at every corner, both modes | +8.0 ps at FF, both modes (an estimate, on the tile's Liberty) | make-signoff-r7 | met |
-| Flat timing across both levels with extracted parasitics | closes both modes at SS and FF | `func`: setup +40.3 ps at SS, hold +8.6 ps at FF; `shift`: hold +17.8 ps at SS, +7.9 ps at FF, every endpoint constrained | `make check-flat` in make-signoff-r7 | met |
-| Insertion delay from the PLL pin | 600 ps (700 ps on `axil_clk`) | `core_clk` 532.9 to 586.5 ps at SS; `axil_clk` 505.4 to 516.4 ps | `make check-clock` in make-signoff-r7 | met |
-| Skew across both levels | 100 ps | 81.1 ps at SS over 27,419 register and SRAM clock pins of both levels (115.8 ps at FF, reported, not judged) | `make check-clock` in make-signoff-r7 | met at SS |
-| Forwarded clocks, each against its own port registers | within 10 ps at SS and FF (the specification, section Forwarded clocks) | `core_clk_out` -1.8 ps at SS, -1.8 ps at FF; `axil_clk_out` +7.7 ps at SS, +0.4 ps at FF; `axil_clk_out` 19.4 ps (SS) and 66.3 ps (FF) ahead of `core_clk_out` | `make check-clock` in make-signoff-r7 | met |
-| Static IR drop | 2% on VDD, VSS, VDDA (tile 0.5%, column 1.5%) | tile 0.29% VDD, 0.29% VSS; column 1.00% VDD, 1.10% VSS, 0.07% VDDA; both levels added against 12.6 mV (2% of 0.63 V): VDD 9.03 mV (1.43%), VSS 9.70 mV (1.54%), VDDA 0.48 mV (0.08%); an estimate, with each SRAM at 5 mW | make-signoff-r7, its `make check-ir` | met |
-| Tile outline and utilization | near square, 54% at start | 131.706 x 131.760 um (core 127.386 x 127.440 um), 53.8% at floorplan, 56.5% routed | make-signoff-r7 | met |
-| Column outline | 172,500 to 172,900 um2 | 275.40 x 627.04 um, 172,687 um2 | make-signoff-r7 | met |
-| Top channels and layers | at most 12 um, routes to M7, M8/M9 power | spine 11.988 um, south channel 12.000 um, no signal wire above M7 | `make check-floorplan-final` in make-signoff-r7 | met |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | clean at both levels; worst clock-pin slew at TT 40.7 ps at the column, 42.4 ps at the tile, against 60 ps | make-signoff-r7 | met |
-| SLVT share | at most 32% of cells per level | tile 1.7%, column 4.1% | `make check-slvt` in make-signoff-r7 | met |
-| Tile cells | about 26,000 (limit 52,000) | 21,733 at first synthesis, 24,572 synthesized in the sign-off run, 25,144 routed | tile-r1, make-signoff-r7 | within the estimate; MAC_COLUMNS = 4 |
-| Column top cells | about 14,000 (limit 28,000) | 11,291 synthesized in the sign-off run, 14,657 routed | make-signoff-r7 | within the estimate |
-| Power | - | tile 72.3 mW, column 590.1 mW in the workload (an estimate for the SRAMs) | make-signoff-r7 | - |
-| DRC, LVS | clean | clean at both levels (the deck ran on 40 of the tile's 196 windows of 10 um and on 353 of the column's 1,764, as the sign-off draws them; the kit has no LVS deck: the sign-off traces metal and vias to the cells' pins) | make-signoff-r7 | met |
+| Sustained MACs per tile, 32x64x64 product | at least 875 per mille | 982 per mille | bench `workload`, the three sign-off runs of make-signoff-r9 | met |
+| Setup at SS, 5% OCV, 30 ps uncertainty, tile | 1.0 GHz | +101.5 ps in `func` (paths at the SRAMs are an estimate) | make-signoff-r9 | met |
+| Hold at FF (and SS, TT), tile | met | +13.0 ps at FF, both modes | make-signoff-r9 | met |
+| Setup at SS, column top | 1.0 GHz | +46.8 ps at SS in `func`, +679.1 ps in `shift` (an estimate, on the tile's Liberty) | make-signoff-r9, column_relock | met |
+| Hold, column top | met at every corner, both modes | +7.7 ps at FF, both modes (an estimate, on the tile's Liberty) | make-signoff-r9, column_relock | met |
+| Flat timing across both levels with extracted parasitics | closes both modes at SS and FF | `func`: setup +40.8 ps at SS, hold +8.3 ps at FF; `shift`: hold +17.8 ps at SS, +7.2 ps at FF, every endpoint constrained | `make check-flat` in make-signoff-r9 | met |
+| Insertion delay from the PLL pin | 600 ps (700 ps on `axil_clk`) | `core_clk` 533.3 to 586.9 ps at SS; `axil_clk` 505.4 to 516.4 ps | `make check-clock` in make-signoff-r9 | met |
+| Skew across both levels | 100 ps | 81.5 ps at SS over 27,419 register and SRAM clock pins of both levels (116.1 ps at FF, reported, not judged) | `make check-clock` in make-signoff-r9 | met at SS |
+| Forwarded clocks, each against its own port registers | within 10 ps at SS and FF (the specification, section Forwarded clocks) | `core_clk_out` -1.8 ps at SS, -1.8 ps at FF; `axil_clk_out` +7.7 ps at SS, +0.4 ps at FF; `axil_clk_out` 19.8 ps (SS) and 66.7 ps (FF) ahead of `core_clk_out` | `make check-clock` in make-signoff-r9 | met |
+| Static IR drop | 2% on VDD, VSS, VDDA (tile 0.5%, column 1.5%) | tile 0.29% VDD, 0.29% VSS; column 1.00% VDD, 1.10% VSS, 0.07% VDDA; both levels added against 12.6 mV (2% of 0.63 V): VDD 9.03 mV (1.43%), VSS 9.70 mV (1.54%), VDDA 0.48 mV (0.08%); an estimate, with each SRAM at 5 mW | make-signoff-r9, its `make check-ir` | met |
+| Tile outline and utilization | near square, 54% at start | 131.706 x 131.760 um (core 127.386 x 127.440 um), 53.8% at floorplan, 56.5% routed | make-signoff-r9 | met |
+| Column outline | 172,500 to 172,900 um2 | 275.40 x 627.04 um, 172,687 um2 | make-signoff-r9 | met |
+| Top channels and layers | at most 12 um, routes to M7, M8/M9 power | spine 11.988 um, south channel 12.000 um, no signal wire above M7 | `make check-floorplan-final` in make-signoff-r9 | met |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | clean at both levels; worst clock-pin slew at TT 40.7 ps at the column, 42.4 ps at the tile, against 60 ps | make-signoff-r9 | met |
+| SLVT share | at most 32% of cells per level | tile 1.7%, column 4.0% | `make check-slvt` in make-signoff-r9 | met |
+| Tile cells | about 26,000 (limit 52,000) | 21,733 at first synthesis, 24,572 synthesized in the sign-off run, 25,144 routed | tile-r1, make-signoff-r9 | within the estimate; MAC_COLUMNS = 4 |
+| Column top cells | about 14,000 (limit 28,000) | 11,292 synthesized from the patched RTL, 14,653 routed (release 1.1: 11,291 and 14,657) | make-signoff-r9, column_relock | within the estimate |
+| Relock ECO | goals of signoff/column_relock.toml | 3 cells added (at most 15), 7 removed (at most 7), 19 nets rerouted (at most 24); setup and hold within 0.2 and 0.3 ps of the base column's | make-signoff-r9, column_relock | met |
+| Power | - | tile 72.3 mW, column 590.1 mW in the workload (an estimate for the SRAMs) | make-signoff-r9 | - |
+| DRC, LVS | clean | clean at both levels (the deck ran on 40 of the tile's 196 windows of 10 um and on 353 of the column's 1,764, as the sign-off draws them; the kit has no LVS deck: the sign-off traces metal and vias to the cells' pins) | make-signoff-r9 | met |
 
 ## What is closed and what is open
 
@@ -106,24 +105,23 @@ Closed:
   and the floorplan check of both final databases. Each project check
   was seen to fail on a bad input on the release build (`make check-faults`, `make scan-faults`, `make
   handoff-faults`: runs/release-1.1.rst).
+- Release 1.2's relock ECO (eco/relock/): the RTL, bench and model patches applied to a copy, the patched column
+  top resynthesized with the release's script, the changed cone swapped into release 1.1's routed column with its
+  dead gates removed, placement of the new cells with every kept cell locked, repair on the new cells alone, a route
+  of only the changed nets against dont_touch kept nets in a scratch session, spliced back, fill, and the final
+  files; the bench runs relock_unarmed and relock_armed, which fail on release 1.1's RTL with a time-out and pass on
+  the patched copy (`make relock-bench-base`, `make relock-bench`); design review rows H1 and G1 to G3; and
+  `make signoff` from a clean checkout at 95492fb (make-signoff-r9): SIGNOFF PASS at tile, column and
+  column_relock, the hand-off from the ECO's database built and read back, and every project check on the ECO's
+  database, each check seen to fail on a bad input on that build ([runs/release-1.2.rst](runs/release-1.2.rst)).
 - The hand-off views with both forwarded clocks: Liberty models with the `s_axil_*` arcs on `axil_clk_out` and an
   early model beside the late one at each corner, and chip-top SDC for each mode and corner with `axil_clk_out`'s
   early and late latency against `core_clk_out`, applied at a chip top around the models by `make handoff-check`.
 - The [integration notes](doc/integration.rst) for the chip integrator, with the hand-off views.
 
-Open for release 1.1: nothing. What its release record lists as not run stands
-([runs/release-1.1.rst](runs/release-1.1.rst), What was not run).
-
-Open for release 1.2 ([runs/eco-relock-r4.rst](runs/eco-relock-r4.rst), [runs/eco-relock-r5.rst](runs/eco-relock-r5.rst)):
-
-- The clean `make signoff` of release 1.2 at a commit that routes the changed nets against dont_touch kept nets,
-  the release runs of the sign-off command on that build, and check-faults, scan-faults and handoff-faults on it.
-  Each of these passed on eco-relock-r5's development build, whose tile and base column came from make-signoff-r8.
-  make-signoff-r8 ran every step of `make signoff` at 164248d, with the scratch route's earlier form; its tile and
-  base column passed, and so did every project check on the ECO's database and the hand-off from it.
-- signoff/pending lists nothing.
-- The bench's relock bound (45 reference cycles) rests on the PLL model's 32-cycle lock, and is checked only with no
-  egress packet under way.
+Open for releases 1.1 and 1.2: nothing. What their release records list as not run stands
+([runs/release-1.1.rst](runs/release-1.1.rst), [runs/release-1.2.rst](runs/release-1.2.rst), What was not run), and
+signoff/pending lists nothing.
 
 Known weaknesses, each found by a run or by reading the design:
 
@@ -137,8 +135,10 @@ Known weaknesses, each found by a run or by reading the design:
   session of its own. The column's ECO stage broke this once (make-signoff-r4) and now extracts in its own session;
   the sign-off's routing group shows a relapse.
 - The ECO stage's new route in column-r14 drew two M2 line ends 18 nm apart, which break the deck's M2.S.2 and M2.S.6
-  short-edge rules; the router's rules lack them, and the sign-off counts neither class. Not mended. Neither rule held a marker in the 353 windows of make-signoff-r6 or of make-signoff-r7.
-- Clock skew across both levels at FF is 115.8 ps in make-signoff-r7 (judged at SS only, 81.1 ps), set by the
+  short-edge rules; the router's rules lack them, and the sign-off counts neither class. Not mended. Neither rule
+  held a marker in the 353 windows of make-signoff-r6, of make-signoff-r7 or of column and column_relock in
+  make-signoff-r9.
+- Clock skew across both levels at FF is 116.1 ps in make-signoff-r9 (judged at SS only, 81.5 ps), set by the
   AXI4-Lite registers behind the clock gate, whose path is cell delay and speeds up more from SS to FF than the
   tiles' SRAM clocks.
 - `axil_clk_out` can give one pulse while the PLL-clocked domains are still held in reset, when the PLL restarts
@@ -146,13 +146,13 @@ Known weaknesses, each found by a run or by reading the design:
   interface specification states it, and the bench checks that rule (runs/mutants-r2.rst).
 - The forwarded clocks are trimmed at SS and FF by master swaps only. `axil_clk_out`'s path speeds up about 12 ps
   more from SS to FF than its registers' path, so its best set sits near +6 ps at SS and -6 ps at FF in the ECO
-  stage's extraction; in flat timing of make-signoff-r7 it is +7.7 ps at SS, 2.3 ps inside the tolerance.
+  stage's extraction; in flat timing of make-signoff-r9 it is +7.7 ps at SS, 2.3 ps inside the tolerance.
 - The flow's own clock summaries take a lockup latch's arrival at its active falling edge, so they read more skew
   than the clock check, which takes every register's rising edge (115.7 ps against 72.0 ps at SS in column-r16).
   Only the clock check's figure is judged.
 - The hand-off's constraints measure the offset of `axil_clk_out` on the column's netlist with the tile's models
-  (22.6 ps ahead at SS, 67.6 ps at FF in make-signoff-r7), and the clock check on both netlists flat (19.4 ps and
-  66.3 ps). The two differ by up to 3.2 ps, which the constraints' early and late latencies cover.
+  (23.0 ps ahead at SS, 68.0 ps at FF in make-signoff-r9), and the clock check on both netlists flat (19.8 ps and
+  66.7 ps). The two differ by up to 3.2 ps, which the constraints' early and late latencies cover.
 - The IR shares of the two levels are judged by the sign-off at 0.70 V. Against 0.63 V the tile's 2.04 mV is within
   its 0.5% share (3.15 mV), and the sum over both levels passes (`make check-ir`).
 - Two of the column's mutants survive every test (bit 27 of the configuration bridge's read register inverted, and
@@ -163,6 +163,9 @@ Known weaknesses, each found by a run or by reading the design:
 - In release 1.1 a relock waits for the current ingress packet to end, so software must arm every tile it sends
   fills to before it writes PLL_CFG; release 1.2 removes that rule. `ref_rst_n` clears the in-packet flags, so the
   stream partners must restart their packets with it.
+- Release 1.2's relock bound (450 ns, 45 reference cycles, besides the rest of an egress packet under way, the
+  interface specification, section Relock) rests on the PLL model's 32-cycle lock, and the bench checks it only with
+  no egress packet under way; a delivered PLL that locks more slowly adds its extra lock time to the bound.
 - The level scripts repeat their opening lines and the filler list, and the two placement scripts repeat their
   constraint checks and scan swap; they are not shared in flow/common. The relock ECO's scripts repeat the column
   ECO stage's opening lines and its legalization with kept cells locked (eco/relock/repair.tcl, patch.tcl), and
