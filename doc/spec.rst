@@ -966,11 +966,15 @@ cases that the reference model (``model/tmt_ref.py``) writes into ``tests/cases`
        end within the bound of the interface specification, section Relock.
    * - relock_armed
      - The same with the tile armed, so that the tile has taken part of the fill when the
-       relock cuts it.
+       relock cuts it, then a relock in a streaming fill, and last a relock while the egress
+       receiver takes every beat of a drain packet under way: the relock must end within
+       the same bound counted from that packet's last beat.
 
 The runs relock_unarmed and relock_armed come with release 1.2 as a patch to the testbench and
 run on the patched copy of the RTL. They are meant to fail on their time-out with the RTL of
 release 1.1 and to pass on the patched copy, and the ECO's run record gives their results.
+The last part of relock_armed, with a drain packet under way, came after release 1.2 and was
+not part of its sign-off.
 
 The core clock runs at 1.0 GHz (reference of 100 MHz times 10), ``axil_clk`` at 500 MHz, and
 the scan clock is not toggled in functional runs. The testbench must drive and sample the

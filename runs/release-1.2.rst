@@ -1,7 +1,8 @@
 Release 1.2: commit 95492fb, signed off
 ========================================
 
-Release 1.2 is commit 95492fb. The commits after it change documents, run records and the layout picture only. One
+Release 1.2 is commit 95492fb. The commits after it change documents, run records and the layout picture, and one
+adds a part to a bench run of the ECO's bench patch (bench-relock-egress-r1). One
 ``make signoff`` ran on a fresh clone of 95492fb (make-signoff-r9), with ``build/`` linked to an empty cache folder,
 from 20:25 to 23:47 UTC on 2026-12-24, on a machine of 15 cores (tile 4 threads, column 6, the relock ECO 6,
 sign-off runs 4 and 8). It built release 1.1's tile and column to GDS, the tile's views and the PLL's views, signed
@@ -224,8 +225,9 @@ What was not run
 - The SRAM has only a typical timing view and a stated power; figures that rest on it are estimates.
 - The drc group samples windows as the sign-off draws them; it did not check every window of either level.
 - Clock skew across both levels at FF is reported and not judged; the limit is judged at SS.
-- The bench's relock bound (45 reference cycles) rests on the PLL model's 32-cycle lock, and the bench checks it only
-  with no egress packet under way.
+- The bench's relock bound (45 reference cycles) rests on the PLL model's 32-cycle lock, and the bench of this
+  release checks it only with no egress packet under way. A later commit adds a relock with a drain packet under way
+  to relock_armed (bench-relock-egress-r1); it was not part of this release's sign-off.
 - No new mutant run on this build: the sign-off's own mutants group ran on the patched copy in the column_relock runs
   and passed, with the two reasoned survivors of release 1.1.
 

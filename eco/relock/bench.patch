@@ -116,10 +116,21 @@
      if (u_source.active) begin
        // the packet presented at the stop goes in once its tile is armed
        note($sformatf("tile %0d takes the packet presented at the stop once it is armed", u_source.packet_tile));
-@@ -1877,6 +1944,183 @@
+@@ -1877,6 +1944,246 @@
      wait_drained(20000);
    endtask
  
++  // The last beat of each egress packet. With an egress packet under way the relock bound counts from its last
++  // beat, if that is later than the write response (the interface specification, section Relock).
++  realtime egress_end_time;
++  bit relock_after_egress;
++
++  always @(posedge core_clk_out) begin
++    if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1 && m_axis_tlast === 1'b1) begin
++      egress_end_time = $realtime;
++    end
++  end
++
 +  // Relock bound, in reference cycles from the PLL_CFG write response to the first access taken after the
 +  // release, with no egress packet under way. The slave reports quiesced one axil_clk_out cycle after the
 +  // response, and the controller resets the PLL at the third reference edge after that. The PLL reset lasts four
@@ -173,6 +184,15 @@
 +        end
 +        if (address_accept_time > stop_time && axil_release == 0.0) begin
 +          axil_release = address_accept_time;
++        end
++      end
++
++      // While the egress packet under way lasts the bound has not started; it starts at its last beat.
++      if (relock_after_egress) begin
++        if (u_sink.in_packet) begin
++          deadline = $realtime + RELOCK_BOUND_CYCLES * period_ns;
++        end else if (egress_end_time > response) begin
++          deadline = egress_end_time + RELOCK_BOUND_CYCLES * period_ns;
 +        end
 +      end
 +
@@ -295,12 +315,55 @@
 +    flush(3);
 +    flush(5);
 +    wait_drained(20000);
++
++    relock_in_drain();
++  endtask
++
++  // relock while the egress receiver takes every beat of a drain packet under way
++  task automatic relock_in_drain();
++    realtime response;
++    note("relock while the egress receiver takes a drain packet under way");
++    configure(6, DENSE_32X8X64);
++    send(6, DENSE_32X8X64);
++    wait_products(6, 1, 20000);
++    u_sink.stall_permille = 0;
++    flush(6);
++    while (!(u_sink.in_packet && u_sink.beat_index >= 8)) begin
++      @(posedge core_clk_out);
++    end
++    relock_after_egress = 1'b1;
++    relock_write(32'd9);
++    response = write_response_time;
++    if (!u_sink.in_packet) begin
++      fail("relock to 9 with a drain under way: the drain packet ended before the PLL_CFG write response");
++    end
++    axil_post(u_axil.COMMAND_READ, COLUMN_PLL_CFG, 32'h0, 4'h0, 16'h0);
++    axil_clock_first_access("PLL_CFG read held over the relock");
++    relock_within_bound("relock to 9 with a drain packet under way", 1'b0);
++    relock_after_egress = 1'b0;
++    note($sformatf("relock to 9 with a drain packet under way: its last beat %0.1f ns after the write response, %s",
++                   egress_end_time - response, $sformatf("the first access %0.1f ns after its last beat",
++                                                         address_accept_time - egress_end_time)));
++    wait_cut_dropped("relock to 9 with a drain packet under way");
++    axil_collect();
++    check_read_result(32'd9, OKAY, "PLL_CFG read held over the relock");
++    wait_ready(32'd9);
++    check_core_period(9);
++    u_sink.exempt = 1'b0;
++
++    note("ordinary traffic after the relock");
++    tile_expect(6, TILE_CTRL, 32'h0, "CTRL after a relock");
++    configure(6, DENSE_8X16X16);
++    send(6, DENSE_8X16X16);
++    wait_products(6, 1, 20000);
++    flush(6);
++    wait_drained(20000);
 +  endtask
 +
    // watchdog
    initial begin
      real limit_us;
-@@ -1935,6 +2179,14 @@
+@@ -1935,6 +2242,16 @@
      restart_time = 0.0;
      axil_rise_time = 0.0;
      first_access_what = "";
@@ -312,10 +375,12 @@
 +    ingress_watch = 1'b0;
 +    ingress_closed = 1'b0;
 +    ingress_open_time = 0.0;
++    egress_end_time = 0.0;
++    relock_after_egress = 1'b0;
      forget_tiles();
      // A partition's configuration states its own clock in +period_ns, so it names the reference in +reference_ns.
      if (!$value$plusargs("reference_ns=%f", period_ns) && !$value$plusargs("period_ns=%f", period_ns)) begin
-@@ -1961,6 +2213,8 @@
+@@ -1961,6 +2278,8 @@
        "reset_axil": run_reset_axil();
        "reset_ref": run_reset_ref();
        "relock": run_relock();

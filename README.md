@@ -27,7 +27,9 @@ tile with nothing armed held a relock until `ref_rst_n`): the distributor stops 
 requested, and the rest of a cut packet is dropped after the release (the interface specification, section Relock).
 rtl/ and the flow still build release 1.1; the RTL, bench and model changes are patches in eco/relock/, which `make
 relock-finish` applies to a copy, resynthesizes with the release's script and swaps into build/column/final.odb,
-writing build/column_relock. The commits after 95492fb change documents, run records and the layout picture only.
+writing build/column_relock. The commits after 95492fb change documents, run records and the layout picture, and add
+one part to the bench run relock_armed in the ECO's bench patch (the relock bound with a drain packet under way,
+[runs/bench-relock-egress-r1.rst](runs/bench-relock-egress-r1.rst)), which was not part of release 1.2's sign-off.
 
 **Release 1.1, commit 8e2b4a9: signed off.** One `make signoff` from a clean checkout of 8e2b4a9 (make-signoff-r7,
 [runs/release-1.1.rst](runs/release-1.1.rst)), with `build/` linked to an empty cache folder, built both levels and
@@ -164,8 +166,11 @@ Known weaknesses, each found by a run or by reading the design:
   fills to before it writes PLL_CFG; release 1.2 removes that rule. `ref_rst_n` clears the in-packet flags, so the
   stream partners must restart their packets with it.
 - Release 1.2's relock bound (450 ns, 45 reference cycles, besides the rest of an egress packet under way, the
-  interface specification, section Relock) rests on the PLL model's 32-cycle lock, and the bench checks it only with
-  no egress packet under way; a delivered PLL that locks more slowly adds its extra lock time to the bound.
+  interface specification, section Relock) rests on the PLL model's 32-cycle lock; a delivered PLL that locks more
+  slowly adds its extra lock time to the bound. The bench checks it with no egress packet under way and, since
+  bench-relock-egress-r1 (after release 1.2), with a drain packet under way that the egress receiver takes at full
+  rate (first access 429.0 ns after the packet's last beat); with a stalling receiver it checks only that the core
+  clock does not stop inside the packet.
 - The level scripts repeat their opening lines and the filler list, and the two placement scripts repeat their
   constraint checks and scan swap; they are not shared in flow/common. The relock ECO's scripts repeat the column
   ECO stage's opening lines and its legalization with kept cells locked (eco/relock/repair.tcl, patch.tcl), and
