@@ -93,7 +93,9 @@
       "+test=reset_core",
       "+test=reset_axil",
       "+test=reset_ref",
-      "+test=relock"
+      "+test=relock",
+      "+test=relock_unarmed",
+      "+test=relock_armed"
     ]
   },
   "spec": "doc/interface.rst",

@@ -3,12 +3,12 @@
 CI_OUT := build/ci
 CI_JOBS ?= 4
 
-.PHONY: test ci-column-function ci-tile-function ci-tile-flow ci-column-flow ci-relock-function
+.PHONY: test ci-column-function ci-tile-function ci-tile-flow ci-column-flow
 
-# five independent parts side by side; each prints its own verdict
+# four independent parts side by side; each prints its own verdict
 test:
 	@mkdir -p $(CI_OUT)
-	$(MAKE) --no-print-directory -j5 ci-column-function ci-tile-function ci-tile-flow ci-column-flow ci-relock-function
+	$(MAKE) --no-print-directory -j4 ci-column-function ci-tile-function ci-tile-flow ci-column-flow
 	@echo "test: every part passed"
 
 # sign-off function checks of the column, coverage and mutants included (coverage since RTL freeze)
@@ -28,8 +28,3 @@ ci-tile-flow:
 ci-column-flow:
 	$(MAKE) --no-print-directory column-synth
 	signoff run signoff/column.toml --early build/column/synth.v -j 2 --out $(CI_OUT)/column-early
-
-# the relock ECO's patched copy: its bench, the two new relock runs among them
-ci-relock-function:
-	$(MAKE) --no-print-directory relock-copy
-	signoff run signoff/column_relock.toml --only lock,design,bench -j 2 --out $(CI_OUT)/relock-function

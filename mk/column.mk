@@ -1,8 +1,7 @@
 # Column flow, and the tile views it reads
 
 COLUMN_BUILD := build/column
-# The folder whose final files the hand-off, the scan check and the floorplan check read: release 1.1's column by
-# default, and the relock ECO's for release 1.2.
+# The folder whose final files the hand-off, the scan check and the floorplan check read
 COLUMN_FINAL ?= $(COLUMN_BUILD)
 COLUMN_LOGS := $(COLUMN_BUILD)/logs
 COLUMN_REPORTS := $(COLUMN_BUILD)/reports

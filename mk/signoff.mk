@@ -1,14 +1,9 @@
-# Full build and sign-off: release 1.1's levels, then the relock ECO (release 1.2)
+# Full build and sign-off of both levels
 
 SIGNOFF_TILE_JOBS ?= 4
 SIGNOFF_COLUMN_JOBS ?= 8
 SIGNOFF_RESULT := build/signoff/result.txt
 SIGNOFF_LOGS := build/signoff/logs
-
-# The project's own checks and the hand-off read the ECO's database, which is what release 1.2 delivers: its final
-# files, its sign-off run's netlist, parasitics and report, and the patched distributor for the four-state reset.
-SIGNOFF_RELEASE := COLUMN_FINAL=$(RELOCK_BUILD) CHECK_COLUMN=build/signoff/column_relock \
-  XSTATE_REPLACE=$(RELOCK_COPY)/rtl/column/tmt_ingress_distributor.sv
 
 # the project's own checks, run after the sign-off command at every level (several read its parasitics and reports)
 # They run in three chains side by side: the column's scan shift needs the tile's to have run, and the clock check
@@ -17,22 +12,19 @@ SIGNOFF_CHECKS_SCAN := scan-shift-final scan-shift-column
 SIGNOFF_CHECKS_TIMING := check-flat check-clock
 SIGNOFF_CHECKS_OTHER := xstate check-ir check-slvt check-floorplan-final
 SIGNOFF_OWN_CHECKS := $(SIGNOFF_CHECKS_SCAN) $(SIGNOFF_CHECKS_TIMING) $(SIGNOFF_CHECKS_OTHER)
-SIGNOFF_STEPS := tile-build signoff-tile column-build pll-views signoff-column relock-build handoff handoff-check \
-  signoff-column-relock $(SIGNOFF_OWN_CHECKS)
+SIGNOFF_STEPS := tile-build signoff-tile column-build pll-views signoff-column handoff handoff-check \
+  $(SIGNOFF_OWN_CHECKS)
 
 # the verdict lines that a step's log may end on
 SIGNOFF_VERDICT := 'SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)|CHECK (PASS|FAIL)|SCAN (PASS|FAIL)|XSTATE (PASS|FAIL)|check_floorplan: (PASS|FAIL) (tile|column)'
 
-.PHONY: signoff signoff-tile signoff-column signoff-column-relock scan-shift-final check-floorplan-final
+.PHONY: signoff signoff-tile signoff-column scan-shift-final check-floorplan-final
 
 signoff-tile:
 	signoff run signoff/tile.toml -j $(SIGNOFF_TILE_JOBS)
 
 signoff-column:
 	signoff run signoff/column.toml -j $(SIGNOFF_COLUMN_JOBS)
-
-signoff-column-relock:
-	signoff run signoff/column_relock.toml -j $(SIGNOFF_COLUMN_JOBS)
 
 # the tile's chains in its final netlist
 scan-shift-final:
@@ -54,10 +46,10 @@ echo "$(1) $$verdict $$last" > $(SIGNOFF_LOGS)/$(1).line
 endef
 
 # The tile is built first. Its sign-off run then goes side by side with the column's build. The column's run goes
-# side by side with the ECO, the hand-off and the ECO's run; both need the PLL views that pll-views writes anew, for
-# their rebuilt check, and the tile's run, for their check of levels. The own checks come last, on the ECO's
-# database. Every step runs even when one fails, so that each miss is known, and the target fails at the end if any
-# step failed.
+# side by side with the hand-off; both need the PLL views that pll-views writes anew, for the column's rebuilt check,
+# and the tile's run, for its check of levels. The own checks come last, and several read the column's sign-off
+# run. Every step runs even when one fails, so that each miss is known, and the target fails at the end if any step
+# failed.
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@echo "make signoff at commit $$(git rev-parse --short HEAD), started $$(date -u '+%Y-%m-%d %H:%M UTC')" > $(SIGNOFF_RESULT).part
@@ -67,14 +59,12 @@ signoff:
 	$(call signoff_step,pll-views); \
 	wait
 	@( $(call signoff_step,signoff-column) ) & \
-	$(call signoff_step,relock-build); \
-	$(call signoff_step,handoff,$(SIGNOFF_RELEASE)); \
-	$(call signoff_step,handoff-check,$(SIGNOFF_RELEASE)); \
-	$(call signoff_step,signoff-column-relock); \
+	$(call signoff_step,handoff); \
+	$(call signoff_step,handoff-check); \
 	wait
-	@( for step in $(SIGNOFF_CHECKS_SCAN); do $(call signoff_step,$$step,$(SIGNOFF_RELEASE)); done ) & \
-	( for step in $(SIGNOFF_CHECKS_TIMING); do $(call signoff_step,$$step,$(SIGNOFF_RELEASE)); done ) & \
-	( for step in $(SIGNOFF_CHECKS_OTHER); do $(call signoff_step,$$step,$(SIGNOFF_RELEASE)); done ) & \
+	@( for step in $(SIGNOFF_CHECKS_SCAN); do $(call signoff_step,$$step); done ) & \
+	( for step in $(SIGNOFF_CHECKS_TIMING); do $(call signoff_step,$$step); done ) & \
+	( for step in $(SIGNOFF_CHECKS_OTHER); do $(call signoff_step,$$step); done ) & \
 	wait
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -87,14 +77,10 @@ signoff:
 	cat $(SIGNOFF_RESULT); \
 	exit $$failed
 
-.PHONY: tile-build column-build relock-build
-# both levels to GDS, ECO included; the tile's views for the column
+.PHONY: tile-build column-build
+# both levels to GDS, ECO stages included; the tile's views for the column
 tile-build:
 	$(MAKE) --no-print-directory tile-finish tile-views
 
 column-build:
 	$(MAKE) --no-print-directory column-finish
-
-# the relock ECO on the column's final database, and the patched copy that its sign-off run judges
-relock-build:
-	$(MAKE) --no-print-directory relock-finish relock-copy

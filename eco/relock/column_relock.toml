@@ -1,3 +1,5 @@
+# Kept for the record and no longer run: this configuration judges release 1.2's relock ECO at commit 95492fb,
+# where it is signoff/column_relock.toml.
 # The column after the relock ECO on release 1.1's routed column (see the specification, section Relock, and the
 # integration notes). Its limits are the column's, unchanged; the drop analysis takes the same bump feed points, since
 # the ECO leaves the power grid as it was.

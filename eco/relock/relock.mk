@@ -1,4 +1,8 @@
 # Relock ECO on the routed column (release 1.2)
+#
+# Kept for the record and no longer part of the build: rtl/, tb/ and model/ now hold the patched sources, so the
+# patches no longer apply. These rules run at commit 95492fb, where this file is mk/relock.mk and the sign-off
+# configuration beside it is signoff/column_relock.toml.
 
 # The patched sources are a copy under build, so that rtl/ and the flow still build release 1.1. The base copy carries
 # the bench and model patches over release 1.1's RTL, for the run that shows the new bench runs failing there.
