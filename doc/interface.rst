@@ -23,7 +23,8 @@ removes a valid without a transfer. A payload (data, last, tid, tuser, response)
 meaning while its valid is low.
 
 Resets are active low. Tiles are numbered 0 to 7 as in the specification, section Column
-floorplan. Byte j of a 64-bit word is bits [8j+7:8j]. AXI responses are OKAY (2'b00) and
+floorplan, and tile t lies in row t div 2, counted from the south edge, where the streams
+enter. Byte j of a 64-bit word is bits [8j+7:8j]. AXI responses are OKAY (2'b00) and
 SLVERR (2'b10), and read data is 0 with SLVERR.
 
 Column ports
@@ -361,9 +362,11 @@ Here b counts the beats of the packet from 0, and the write nest of the specific
 Banks and data layout, gives the address of each link beat. The second link beat of the beat
 with ``s_axis_tlast`` carries ``in_last`` and ends the fill.
 
-The distributor takes at most one beat every two cycles, because the spine carries one link
-beat per cycle. A tile takes a packet only when it is ready for a fill (see Tile links).
-Until then the packet's beats wait in the spine, which stalls the ingress for every tile.
+Beats that enter the spine are taken at most one every two cycles, because the spine carries
+one link beat per cycle. The rest of a packet cut by a core reset, a loss of lock or a relock
+is dropped and can be taken at one beat per cycle (see In-packet flags). A tile takes a packet
+only when it is ready for a fill (see Tile links). Until then the packet's beats wait in the
+spine, where they hold later packets as given in Stream packets.
 
 Egress stream
 -------------
@@ -393,7 +396,9 @@ Beat k runs from 0 to P/2-1. ``m_axis_tid`` gives the tile on every beat, ``m_ax
 Packets of different tiles do not interleave. The collector grants the spine round-robin.
 After a packet of tile t, it grants the first of tiles t+1, t+2 and onwards, wrapping after
 7, that has a packet ready, and after reset it starts the search at tile 0. The spine moves
-one word per cycle, so the collector gives at most one beat every four cycles.
+one word per cycle, so the collector gives at most one beat every four cycles while
+``m_axis_tready`` stays high. Beats gathered while ``m_axis_tready`` is low can follow each
+other two cycles apart.
 
 AXI4-Lite slave
 ---------------
@@ -808,9 +813,11 @@ a time, so two accesses never meet on a register or on a tile's configuration bu
 Stream packets
 ~~~~~~~~~~~~~~
 
-Packets to different tiles pass the spine in the order in which they arrive, and a packet
-that waits for its tile stalls all that follow. Egress packets of different tiles leave in
-the round-robin order of the grant.
+Packets to one tile reach it in the order in which they arrive. A packet that waits for its
+tile holds every later packet for a tile in its own row or further north, and a later packet
+for a tile further south can pass it. It does so once every beat of the waiting packet has
+moved north of that tile's row. Egress packets of different tiles leave in the round-robin
+order of the grant.
 
 Fill errors
 ~~~~~~~~~~~
@@ -870,7 +877,7 @@ Ports
    * - ``core_clk_out``
      - runs
      - runs
-     - low
+     - stops within two reference cycles
      - as the PLL gives it
      - low while the PLL is in reset
    * - ``axil_clk_out``
@@ -931,10 +938,12 @@ by the reset either takes effect in full, with its relock, or has no effect.
 ref_rst_n
 ~~~~~~~~~
 
-``ref_rst_n`` is asserted asynchronously, and the ports go quiet at once. The PLL controller
-restarts with PLL_CFG at its reset value and holds ``pll_rst`` high while it is in reset.
-After that it resets the PLL as usual and holds both PLL-clocked domains in reset until the
-PLL has locked. Everything in the column restarts, and the in-packet flags are cleared.
+``ref_rst_n`` is asserted asynchronously. A low pulse of at least 1 ns restarts the whole
+column. The handshake outputs and ``s_axil_irq`` fall to 0 at once, and the forwarded clocks
+stop as given in Ports. The PLL controller restarts with PLL_CFG at its reset value, raises
+``pll_rst`` at its next reference edge and holds it high while it is in reset. After that it
+resets the PLL as usual and holds both PLL-clocked domains in reset until the PLL has locked.
+The in-packet flags are cleared.
 
 Because the flags are cleared, the rest of a packet cut by ``ref_rst_n`` would be taken as a
 new packet. Reset the stream partners of the column with ``ref_rst_n``.

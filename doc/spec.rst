@@ -203,7 +203,9 @@ gives a 218 ps access at the typical corner only). The last result of a word rea
 within 12 cycles of its accumulator's final update when nothing contends. The path passes
 the result register, waits while the other results of its block go first, and then passes the
 requantizer, the packer, the scatter register and the SRAM write. The bank pipeline model
-gives 9 cycles for it.
+gives 9 cycles for it. The accumulators take their final update three cycles after the last
+read of their block, so a read issued 16 or more cycles after the last read of a pair's final
+block returns that pair's new words.
 
 The drain packet of a set holds 2P words, pair by pair for w = 0 to P-1, with the bank 0
 word of each pair before the bank 1 word. It is read with the RES_BASE and RES_STRIDE of the set's
@@ -222,10 +224,12 @@ first beat of a fill moves it to filling and the beat with ``in_last`` to full. 
 holds valid results it drains them first. The compute side is idle, running a product on its
 set, or done after that product's last pair write.
 
-A swap happens when the stream side is full and the compute side is not running. The roles
-exchange, the new compute set starts its product, and the new stream set drains if its
-results are valid or else waits for a fill. Products run one after another on alternate
-sets, and the fill and drain of one set overlap the product on the other.
+A swap is taken at the clock edge that ends the first cycle in which the stream side is full
+and the compute side is not running. A STATUS read can therefore show a full stream side
+beside an idle or done compute side for one cycle. At the swap the roles exchange, the new
+compute set starts its product, and the new stream set drains if its results are valid or
+else waits for a fill. Products run one after another on alternate sets, and the fill and
+drain of one set overlap the product on the other.
 
 A swap needs a full stream set, so the results of the last product of a sequence would stay
 in the compute set. A flush (CTRL.FLUSH) moves them out. A pending flush is taken when the
@@ -326,7 +330,7 @@ The fill and the drain of the other set must fit within those 8,340 cycles. The 
 share the ingress spine, which moves one link beat per cycle, and the egress spine, which
 moves one word per cycle. One product on every tile needs 8 x 384 = 3,072 cycles of the
 ingress spine (37% load) and 8 x 256 = 2,048 cycles of the egress spine (25% load). A fill
-to a tile that is still draining stalls the ingress spine for every tile. Even in the worst
+to a tile that is still draining can stall the ingress for every tile. Even in the worst
 order, in which every drain finishes before the first fill and the fills then follow one
 another, the last fill ends after 2,048 + 3,072 = 5,120 cycles, well inside the product.
 This holds as long as the egress receiver takes beats at full rate.
@@ -392,9 +396,10 @@ Units
      - At the foot of the spine. It splits each 256-bit AXI4-Stream beat into two 128-bit link
        beats, low half first, and sends them up the 128-bit spine bus tagged with the tile
        number from ``s_axis_tdest``. The bus has one registered stage with a skid buffer per
-       tile row, and each tile takes the beats addressed to it. A stall at one tile stalls
-       the spine. While a relock is pending it takes no beat, whether or not a packet is under
-       way.
+       tile row, and each tile takes the beats addressed to it. A stall at one tile holds
+       the beats behind it, and the interface specification, section Stream packets, gives
+       the order in which packets then reach their tiles. While a relock is pending it takes
+       no beat, whether or not a packet is under way.
    * - Egress collector
      - Grants the 64-bit down bus of the spine to one tile's packet at a time, round-robin,
        and holds the grant until the packet's last word. At the foot of the spine it packs
