@@ -8,14 +8,18 @@ failing case were kept. Rows R1 to R11 come from that review, and rows S1 to S6 
 review of the refined design. Rows C1 to C9 are faults that closure runs of the layout
 showed. Rows F1 and F2 come from the review of release 1.1, which gives each interface a
 forwarded clock of its own. Row H1 is the relock hang of release 1.1, which release 1.2 removes
-by an ECO, and rows G1 to G3 come from the review of that change. Every fix is part of the
+by an ECO, and rows G1 to G3 come from the review of that change. Rows H2 and H3 are faults of
+the AXI4-Lite slave's handling of PLL_CFG around ``axil_rst_n`` in release 1.2, which release
+1.3 mends in a new layout of the column, built from RTL that holds both the relock change and
+the mend, so release 1.3 no longer uses the ECO of rows G1 to G3. Every fix is part of the
 specification and the interface specification.
 
 Every bench run named in rows R1 to F2 passes on the RTL of release 1.1 (run record
 mutants-r2). Both Murphi models passed on release 1.0 (``make model``). They model neither
 clock nor reset timing, and they were not run again for release 1.1. Rows H1 to G3 name the
 runs and checks of release 1.2 that cover them, and the ECO's run records and the record of
-release 1.2 give their results.
+release 1.2 give their results. Rows H2 and H3 name the bench parts that cover them, which
+fail on release 1.2's RTL (``make bench-base``) and pass on release 1.3's.
 
 .. list-table::
    :header-rows: 1
@@ -325,6 +329,35 @@ release 1.2 give their results.
        ``build/column_relock``.
      - ``make signoff`` of release 1.2: the hand-off manifest and read-back from the ECO's
        database, and ``make check-floorplan-final`` on it
+   * - H2
+     - A PLL_CFG write of 6 is transferred, ``axil_rst_n`` falls 0 to 2 cycles later for
+       three cycles, and the master writes IRQ_ENABLE with 0x07 or 0x0F in the first cycle
+       after it. The slave passed ``wdata[7:0]``, its capture register for every write, to
+       the controller as the factor, and the pin reset cleared the request that the
+       controller's synchronizer had already caught. Back in IDLE, the slave took the next
+       write into ``wdata`` before the controller sampled it, so the column relocked to 7,
+       or to 15 (a 1.5 GHz core clock that the slave refuses as a PLL_CFG write). A PLL_CFG
+       read in that window could also sample ``pll_cfg`` while it changed, so both crossing
+       reasons of the sign-off configuration were untrue across ``axil_rst_n``.
+     - high
+     - The factor has a register of its own, loaded only at the handshake of a legal PLL_CFG
+       write. Only the PLL-derived reset and the quiesce request clear the relock request,
+       and IDLE takes no access while a request is open, so a write whose handshake came
+       before the reset always relocks in full with its own factor. The crossing reasons
+       state this.
+     - bench run reset_axil: a PLL_CFG write cut at each offset after its handshake and an
+       IRQ_ENABLE write of 0x07 and 0x0F right after the reset
+   * - H3
+     - The master presents a PLL_CFG write of 6 and, in ``axil_rst_n`` before the handshake
+       edge, drops its valids with 7 left on ``s_axil_wdata``. The slave left WRITE_ACCEPT
+       and captured address and data whether or not the valids were still high, for the
+       two to three cycles in which the pin reset had not yet reached it, and relocked to 7
+       for a write that was never transferred. READ_ACCEPT ignored ``s_axil_arvalid`` alike.
+     - high
+     - WRITE_ACCEPT and READ_ACCEPT act on an access and capture its address and data only
+       at the handshake edge, and return to IDLE without a handshake.
+     - bench run reset_axil: a PLL_CFG write whose valids fall in reset at each cycle before
+       its handshake, with another legal factor on ``s_axil_wdata``
 
 The review found these figures sound on recomputation: the set capacity (1,024 words), about
 8,340 cycles for the 32x64x64 product (98% of peak), the overlap of fill and drain with

@@ -406,7 +406,10 @@ AXI4-Lite slave
 Addresses are byte addresses of 16 bits, and bits [1:0] are ignored. The slave takes a write
 when AW and W are both valid, and raises ``s_axil_awready`` and ``s_axil_wready`` in the
 same cycle. It takes a read when AR is valid and no write is. When a write and a read are
-both pending, the write is served first. One access is served at a time, so the slave takes
+both pending, the write is served first. The slave acts on an access, and takes its address
+and data, only at the edge at which the handshake happens, with AW and W transferred together.
+If a master in reset drops its valids before that edge, nothing is transferred and the slave
+waits for the next access. One access is served at a time, so the slave takes
 no new address until the response of the previous access has been transferred, and
 responses come in order.
 
@@ -932,8 +935,14 @@ transferred is lost.
 
 A tile access in flight completes on the core side, and a write takes effect. After the
 reset the slave waits for that access's acknowledge and discards it before it starts the
-next tile access. Accesses to the column registers are served at once. A PLL_CFG write cut
-by the reset either takes effect in full, with its relock, or has no effect.
+next tile access. Accesses to the column registers are served at once.
+
+A legal PLL_CFG write whose handshake came before the reset takes effect in full, with its
+relock. The slave keeps the new factor and the relock request over the reset, takes no
+access after the reset and is reset again by the relock. Its write response can be lost. The
+relock then runs as after a write response (see Relock), counted from the cycle in which the
+reset's release takes effect. A PLL_CFG write whose valids fell in the reset before its
+handshake has no effect.
 
 ref_rst_n
 ~~~~~~~~~
@@ -961,14 +970,16 @@ Relock
 
 A legal write of PLL_CFG starts a relock in this order:
 
-1. The slave takes the write and passes the new factor to the PLL controller, which sends a
-   quiesce request to the core domain. The write response waits until that request has
+1. The slave takes the write, holds the new factor in a register of its own and requests a
+   relock from the PLL controller, which takes the factor into PLL_CFG and sends a quiesce
+   request to the core domain. The write response waits until that request has
    reached the core domain.
 2. From the first core cycle after the request reaches the core domain, the distributor holds
    ``s_axis_tready`` low, whether or not an ingress packet is under way, and reports that it
    has stopped.
-3. The slave transfers the write response (OKAY) and then takes no further access. It stays
-   stopped until the relock resets it, even across ``axil_rst_n``.
+3. The slave transfers the write response (OKAY). From the write's handshake it takes no
+   further access, and it stays stopped until the relock resets it, even across
+   ``axil_rst_n``.
 4. The collector grants no packet after the distributor has stopped. It finishes the egress
    packet under way, if any, and then holds ``m_axis_tvalid`` low.
 5. Once the write response has been transferred and the collector has finished, the PLL
@@ -1059,7 +1070,8 @@ First access after a reset
    * - ``axil_rst_n``
      - The access is taken once the slave's ready rises. A column register access is served
        at once, and a tile access waits for the discarded acknowledge of an access that was
-       in flight.
+       in flight. After a PLL_CFG write that the reset cut, the access waits for the relock
+       and is taken after it, as after a relock.
    * - ``ref_rst_n``, loss of lock, relock
      - Both domains start from reset, so no acknowledge is pending and every access is
        served as usual. The first ``axil_clk_out`` cycle after the AXI4-Lite domain's reset

@@ -408,7 +408,8 @@ Units
      - A 32-bit slave on ``axil_clk`` with the column registers and a window onto each tile's
        registers. A tile access travels over the core-clock configuration bus. A flag on the
        core side marks an access in flight, so that after ``axil_rst_n`` alone the slave can
-       wait for that access's acknowledge and discard it.
+       wait for that access's acknowledge and discard it. The factor of a PLL_CFG write has
+       a register of its own, which only a transferred legal write loads.
    * - PLL controller
      - On the reference clock. It holds the PLL setting, which only ``ref_rst_n`` resets,
        drives the PLL's configuration and reset, synchronizes lock, and releases the core and
@@ -542,7 +543,9 @@ reset, so no port accepts or offers a transfer while the logic behind it is in r
    * - ``axil_rst_n``
      - synchronized in ``axil_clk``
      - Resets the AXI4-Lite slave and IRQ_ENABLE. The tiles and both streams run on, and a
-       tile access in flight completes on the core side.
+       tile access in flight completes on the core side. An open relock request and its
+       factor are kept, since only the PLL-derived reset and the quiesce request clear the
+       request.
    * - ``ref_rst_n``
      - asynchronously
      - Restarts the PLL controller with its default factor, resets the PLL, and holds both
@@ -569,10 +572,13 @@ the middle of a packet. Waiting for the packet's end would gain nothing, because
 reset clears every tile and the in-packet flag already deals with the rest of a cut packet.
 The collector still finishes its egress packet, so a relock lasts a bounded time whenever the
 egress receiver takes beats. The interface specification, section Relock, gives the order of
-events and the bound. Release 1.1 waited for the end of the ingress packet under way, which a
-fill to a tile with nothing armed could hold until ``ref_rst_n``. Release 1.2 changes the
-distributor alone and is built as an ECO on the routed column of release 1.1, so the tile and
-the placement and wiring of the unchanged logic stay as they were.
+events and the bound.
+
+The slave raises the relock request only at the handshake of a legal PLL_CFG write, with the
+factor in a register of its own. From that edge it takes no access until the relock has reset
+it, and ``axil_rst_n`` clears neither the request nor the factor. The factor is therefore still
+from the request until the controller has taken it into PLL_CFG, and PLL_CFG is still whenever
+the slave reads it. Both crossings rest on this.
 
 Floorplan
 ---------
@@ -959,7 +965,11 @@ cases that the reference model (``model/tmt_ref.py``) writes into ``tests/cases`
        after it.
    * - reset_axil
      - ``axil_rst_n`` alone in the middle of a tile access, and an access in the first cycle
-       after it.
+       after it. A PLL_CFG write cut by a reset of three ``axil_clk_out`` cycles at each
+       offset after its handshake, followed in the first cycle after the reset by an
+       IRQ_ENABLE write with a low byte of 0x07 and of 0x0F, and a PLL_CFG write whose valids
+       the master drops in reset before the handshake with another legal factor left on
+       ``s_axil_wdata``. Each checks PLL_CFG and the period of ``core_clk_out``.
    * - reset_ref
      - ``ref_rst_n`` alone in mid-traffic, and a packet that waits on the port over the
        release with other tiles in ``s_axis_tdest`` on its later beats.
@@ -974,12 +984,6 @@ cases that the reference model (``model/tmt_ref.py``) writes into ``tests/cases`
        relock cuts it, then a relock in a streaming fill, and last a relock while the egress
        receiver takes every beat of a drain packet under way: the relock must end within
        the same bound counted from that packet's last beat.
-
-The runs relock_unarmed and relock_armed come with release 1.2 as a patch to the testbench and
-run on the patched copy of the RTL. They are meant to fail on their time-out with the RTL of
-release 1.1 and to pass on the patched copy, and the ECO's run record gives their results.
-The last part of relock_armed, with a drain packet under way, came after release 1.2 and was
-not part of its sign-off.
 
 The core clock runs at 1.0 GHz (reference of 100 MHz times 10), ``axil_clk`` at 500 MHz, and
 the scan clock is not toggled in functional runs. The testbench must drive and sample the

@@ -94,7 +94,7 @@ reason = "the slave's relock request and its quiesced flag are levels that the r
 scheme = "qualified"
 from = ["relock_value[*]_reg"]
 to = ["pll_cfg[*]_reg"]
-reason = "the new factor is held in the slave from the relock write until the controller, on the synchronized request, has taken it"
+reason = "the slave loads the factor only with a transferred legal PLL_CFG write, at the edge that raises the relock request, and takes no access while the request is open or the relock is under way; the AXI4-Lite reset clears neither the factor nor the request, so the factor is still until the controller, on the synchronized request, has taken it and the relock has reset the slave"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -105,7 +105,7 @@ reason = "the controller's quiesce and cold-start flags are levels that the core
 scheme = "static"
 from = ["pll_cfg[*]_reg"]
 to = ["s_axil_rdata[*]_reg"]
-reason = "PLL_CFG changes only while a relock holds the slave away from reads, or while ref_rst_n holds the AXI4-Lite domain in reset, so it is still whenever the slave reads it"
+reason = "PLL_CFG changes only when the controller takes a relock request, and the slave takes no access from the edge that raises the request until the relock has reset it, across the AXI4-Lite reset too, or while ref_rst_n holds the AXI4-Lite domain in reset, so it is still whenever the slave reads it"
 
 # Resets
 [[crossing]]

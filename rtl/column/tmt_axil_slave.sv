@@ -3,6 +3,7 @@
 module tmt_axil_slave (
   input  logic clk,
   input  logic rst_n,
+  input  logic pll_rst_n,
   input  logic [15:0] s_axil_awaddr,
   input  logic s_axil_awvalid,
   output logic s_axil_awready,
@@ -71,6 +72,8 @@ module tmt_axil_slave (
   logic read_tile;
   logic read_mapped;
   logic [31:0] read_value;
+  logic write_handshake;
+  logic read_handshake;
 
   // Gate every handshake and the interrupt with the domain reset, which can be asserted
   // asynchronously by the PLL controller while axil_clk is stopped.
@@ -91,13 +94,18 @@ module tmt_axil_slave (
   assign tile_address = address[8:2];
   assign tile_we = write;
   assign tile_wdata = wdata;
-  assign relock_value = wdata[7:0];
 
   tmt_sync u_lock_sync (
     .clk     (clk),
     .async_in(lock),
     .sync_out(lock_sync)
   );
+
+  // An access is taken only at the edge at which its handshake happens. The slave raises AWREADY and WREADY
+  // together, so a write is transferred with both valids high at that edge; valids that a master in reset has
+  // dropped transfer nothing, and the slave returns to IDLE.
+  assign write_handshake = s_axil_awready & s_axil_awvalid & s_axil_wvalid;
+  assign read_handshake = s_axil_arready & s_axil_arvalid;
 
   // decode a write
   assign write_full = s_axil_wstrb == 4'b1111;
@@ -125,12 +133,13 @@ module tmt_axil_slave (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      relock_request <= 1'b0;
       irq_enable <= '0;
     end else begin
       case (state)
         IDLE: begin
-          if (!quiesce) begin
+          // Take nothing while a relock is requested or under way, so that the factor and PLL_CFG stay still
+          // until the relock's reset.
+          if (!quiesce && !relock_request) begin
             if (s_axil_awvalid && s_axil_wvalid) begin
               state <= WRITE_ACCEPT;
             end else if (s_axil_arvalid) begin
@@ -139,13 +148,14 @@ module tmt_axil_slave (
           end
         end
         WRITE_ACCEPT: begin
-          if (!write_full) begin
+          if (!write_handshake) begin
+            state <= IDLE;
+          end else if (!write_full) begin
             state <= RESPOND;
           end else if (write_tile) begin
             state <= TILE_PENDING;
           end else if (write_pll && legal_factor) begin
             state <= RELOCK;
-            relock_request <= 1'b1;
           end else begin
             state <= RESPOND;
             if (write_irq_enable) begin
@@ -154,7 +164,9 @@ module tmt_axil_slave (
           end
         end
         READ_ACCEPT: begin
-          if (read_tile) begin
+          if (!read_handshake) begin
+            state <= IDLE;
+          end else if (read_tile) begin
             state <= TILE_PENDING;
           end else begin
             state <= RESPOND;
@@ -176,7 +188,6 @@ module tmt_axil_slave (
         RELOCK: begin
           if (quiesce) begin
             state <= RESPOND;
-            relock_request <= 1'b0;
           end
         end
         RESPOND: begin
@@ -188,13 +199,32 @@ module tmt_axil_slave (
     end
   end
 
+  // Request a relock on a transferred legal PLL_CFG write, with its factor in a register of its own. The
+  // AXI4-Lite reset leaves both alone: only the quiesce request, which tells that the controller has taken the
+  // factor, or the PLL-derived reset, which a relock or a loss of lock asserts, clears the request.
+  always_ff @(posedge clk) begin
+    if (!pll_rst_n) begin
+      relock_request <= 1'b0;
+    end else if (quiesce) begin
+      relock_request <= 1'b0;
+    end else if (state == WRITE_ACCEPT && write_handshake && write_full && write_pll && legal_factor) begin
+      relock_request <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == WRITE_ACCEPT && write_handshake && write_full && write_pll && legal_factor) begin
+      relock_value <= s_axil_wdata[7:0];
+    end
+  end
+
   // capture the access and its answer
   always_ff @(posedge clk) begin
-    if (state == WRITE_ACCEPT) begin
+    if (state == WRITE_ACCEPT && write_handshake) begin
       write <= 1'b1;
       address <= s_axil_awaddr[11:2];
       wdata <= s_axil_wdata;
-    end else if (state == READ_ACCEPT) begin
+    end else if (state == READ_ACCEPT && read_handshake) begin
       write <= 1'b0;
       address <= s_axil_araddr[11:2];
       rdata <= read_mapped ? read_value : '0;
@@ -207,9 +237,9 @@ module tmt_axil_slave (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error <= 1'b0;
-    end else if (state == WRITE_ACCEPT) begin
+    end else if (state == WRITE_ACCEPT && write_handshake) begin
       error <= !write_full || !(write_tile || write_irq_enable || (write_pll && legal_factor));
-    end else if (state == READ_ACCEPT) begin
+    end else if (state == READ_ACCEPT && read_handshake) begin
       error <= !(read_tile || read_mapped);
     end else if (state == TILE_WAIT) begin
       // A tile access that the bridge dropped, because the core domain was reset, ends with SLVERR.

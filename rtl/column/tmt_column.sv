@@ -57,6 +57,7 @@ module tmt_column (
   logic core_logic_reset_n;
   logic [3:0] row_reset_n;
   logic axil_reset_n;
+  logic axil_pll_reset_n;
   logic domain_run;
   logic quiesce;
   logic cold;
@@ -148,7 +149,8 @@ module tmt_column (
     .core_reset_n      (core_reset_n),
     .core_logic_reset_n(core_logic_reset_n),
     .row_reset_n       (row_reset_n),
-    .axil_reset_n      (axil_reset_n)
+    .axil_reset_n      (axil_reset_n),
+    .axil_pll_reset_n  (axil_pll_reset_n)
   );
 
   tmt_pll_control u_pll_control (
@@ -182,6 +184,7 @@ module tmt_column (
   tmt_axil_slave u_axil_slave (
     .clk           (axil_clk),
     .rst_n         (axil_reset_n),
+    .pll_rst_n     (axil_pll_reset_n),
     .s_axil_awaddr (s_axil_awaddr),
     .s_axil_awvalid(s_axil_awvalid),
     .s_axil_awready(s_axil_awready),

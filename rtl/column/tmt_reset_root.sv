@@ -14,12 +14,12 @@ module tmt_reset_root (
   output logic core_reset_n,
   output logic core_logic_reset_n,
   output logic [3:0] row_reset_n,
-  output logic axil_reset_n
+  output logic axil_reset_n,
+  output logic axil_pll_reset_n
 );
 
   logic domain_hold_n;
   logic core_pin_reset_n;
-  logic axil_pll_reset_n;
   logic axil_pin_reset_n;
 
   // synchronize the reference reset
