@@ -95,3 +95,26 @@ bench-random: $(CASES)
 	done; \
 	printf 'bench-random: %d failed, logs in %s/seedN\n' $$failed $(BENCH_RANDOM_DIR); \
 	test $$failed -eq 0
+
+# Release 1.2's AXI4-Lite slave and resets against this bench: the parts of run reset_axil that cover the slave's
+# handling of PLL_CFG around axil_rst_n must fail there, and every other run must pass.
+BENCH_BASE_COMMIT := f9d7c96
+BENCH_BASE_DIR := build/bench-base
+BENCH_BASE_FILES := rtl/column/tmt_axil_slave.sv rtl/column/tmt_reset_root.sv rtl/column/tmt_column.sv
+
+.PHONY: bench-base
+bench-base: $(CASES)
+	@mkdir -p $(BENCH_BASE_DIR)/rtl/column
+	@for file in $(BENCH_BASE_FILES); do git show $(BENCH_BASE_COMMIT):$$file > $(BENCH_BASE_DIR)/$$file || exit 1; done
+	@echo "bench-base: $(BENCH_BASE_FILES) from commit $(BENCH_BASE_COMMIT)"
+	@set -o pipefail; $(MAKE) --no-print-directory bench SIM_DIR=$(BENCH_BASE_DIR)/sim \
+	  SIM_REPLACE="$(addprefix $(BENCH_BASE_DIR)/,$(BENCH_BASE_FILES))" | tee $(BENCH_BASE_DIR)/bench.log; true
+	@$(BENCH_BASE_DIR)/sim/obj/bench +verilator+seed+1 +test=reset_axil +skip_cut_writes +period_ns=$(SIM_PERIOD_NS) \
+	  > $(BENCH_BASE_DIR)/withdrawn.log 2>&1; grep -m 1 'BENCH FAIL' $(BENCH_BASE_DIR)/withdrawn.log | sed 's/^/bench-base: withdrawn writes alone: /'; true
+	@failed=$$(grep -c '^bench: .* FAIL ' $(BENCH_BASE_DIR)/bench.log); \
+	if [ "$$failed" -eq 1 ] && grep -q '^bench: test=reset_axil  *FAIL .*cut [0-9] cycles after its handshake' $(BENCH_BASE_DIR)/bench.log \
+	  && grep -q 'BENCH FAIL .*never transferred' $(BENCH_BASE_DIR)/withdrawn.log; then \
+	  echo "bench-base: reset_axil fails on commit $(BENCH_BASE_COMMIT)'s slave in the cut writes and, run without them, in the withdrawn writes, as it must, and every other run passes"; \
+	else \
+	  echo "bench-base: FAIL, expected reset_axil alone to fail, in the cut writes and then in the withdrawn writes ($$failed runs failed)"; exit 1; \
+	fi

@@ -41,6 +41,7 @@ module tmt_axil_master
   localparam int COMMAND_WRITE_REQUEST = 3;
   localparam int COMMAND_READ_REQUEST = 4;
   localparam int COMMAND_WRITE_AND_READ = 5;
+  localparam int COMMAND_WRITE_WITHDRAWN = 6;
   bit command_pending;
   int command;
   logic [15:0] command_address;
@@ -56,6 +57,7 @@ module tmt_axil_master
   bit quiet;
   bit no_accept;
   bit exempt;
+  bit withdrawn;
   int skew_permille;
   int response_delay_permille;
   logic [31:0] random_state;
@@ -231,6 +233,41 @@ module tmt_axil_master
     end
   endtask
 
+  // Present a write until it is transferred or the test withdraws it.
+  task automatic write_withdrawable(logic [15:0] address, logic [31:0] data, logic [3:0] strobe);
+    bit aw_done;
+    bit w_done;
+    withdrawn = 1'b0;
+    awaddr = address;
+    awvalid = 1'b1;
+    wdata = data;
+    wstrb = strobe;
+    wvalid = 1'b1;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    while (!(aw_done && w_done) && !withdrawn) begin
+      tick();
+      if (awvalid && seen_awready) begin
+        aw_done = 1'b1;
+        awvalid = 1'b0;
+      end
+      if (wvalid && seen_wready) begin
+        w_done = 1'b1;
+        wvalid = 1'b0;
+      end
+    end
+    write_open = aw_done && w_done;
+  endtask
+
+  // Drop a write that has not been transferred, as a master does in reset, and put other data on the bus.
+  // Call it between two edges, so that the edge after it sees the valids low.
+  function automatic void withdraw(logic [31:0] data);
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    wdata = data;
+    withdrawn = 1'b1;
+  endfunction
+
   task automatic read_request(logic [15:0] address);
     araddr = address;
     arvalid = 1'b1;
@@ -377,6 +414,7 @@ module tmt_axil_master
     no_accept = 1'b0;
     // judge nothing until the test has seen the column come out of reset
     exempt = 1'b1;
+    withdrawn = 1'b0;
     skew_permille = 0;
     response_delay_permille = 0;
     random_state = 32'h0BAD_CAFE;
@@ -411,6 +449,7 @@ module tmt_axil_master
         COMMAND_READ_REQUEST: read_request(command_address);
         COMMAND_WRITE_AND_READ: write_and_read(command_address, command_data, command_read_address, result_write,
                                                result_data, result_read, result_read_first);
+        COMMAND_WRITE_WITHDRAWN: write_withdrawable(command_address, command_data, command_strobe);
         default: fail($sformatf("unknown command %0d", command));
       endcase
       command_pending = 1'b0;

@@ -519,6 +519,10 @@ module tmt_column_tb;
   task automatic axil_post_at_edge(int kind, logic [15:0] address, logic [31:0] data, string what);
     @(posedge axil_clk_out);
     #(DRIVE_DELAY_NS);
+    axil_post_now(kind, address, data, what);
+  endtask
+
+  task automatic axil_post_now(int kind, logic [15:0] address, logic [31:0] data, string what);
     axil_post(kind, address, data, 4'hF, 16'h0);
     fork
       begin
@@ -1499,6 +1503,186 @@ module tmt_column_tb;
     wait_drained(20000);
   endtask
 
+  // AW and W at each axil_clk_out edge, for the PLL_CFG writes that an AXI4-Lite reset cuts. The master drives
+  // a drive delay after an edge and samples the slave before it, so both sides read as they stood at the edge.
+  int valid_edges;
+  int aw_transfers;
+  int w_transfers;
+  int withdrawn_ready_edges;
+  realtime aw_transfer_time;
+
+  always @(posedge axil_clk_out) begin
+    if (s_axil_awvalid === 1'b1 && s_axil_wvalid === 1'b1) begin
+      valid_edges++;
+    end
+    if (s_axil_awvalid === 1'b1 && u_axil.seen_awready) begin
+      aw_transfers++;
+      aw_transfer_time = $realtime;
+    end
+    if (s_axil_wvalid === 1'b1 && u_axil.seen_wready) begin
+      w_transfers++;
+    end
+    if (axil_rst_n === 1'b0 && s_axil_awvalid !== 1'b1 && u_axil.seen_awready && u_axil.seen_wready) begin
+      withdrawn_ready_edges++;
+    end
+  end
+
+  function automatic void clear_transfers();
+    valid_edges = 0;
+    aw_transfers = 0;
+    w_transfers = 0;
+    withdrawn_ready_edges = 0;
+  endfunction
+
+  // Relock to 8 after a round that relocked to 6, so that the next round's outcome shows in PLL_CFG and the
+  // period.
+  task automatic restore_factor(inout int factor);
+    if (factor == 6) begin
+      axil_clock_relock("relock to 8");
+      expect_write(COLUMN_PLL_CFG, 32'd8, 4'hF, OKAY, "PLL_CFG 8");
+      wait_clock_stop(400, "relock to 8");
+      wait_clock_run(400, "relock to 8");
+      wait_ready(32'd8);
+      factor = 8;
+    end
+  endtask
+
+  // A PLL_CFG write of 6 transferred before the AXI4-Lite reset takes effect in full and relocks to 6.
+  task automatic check_cut_write(int stops, inout int factor, input string what, output bit relocked);
+    logic [31:0] data;
+    relocked = clock_stops != stops;
+    if (!relocked) begin
+      fail($sformatf("%s: the write was transferred before the AXI4-Lite reset and had no effect, %s %0d", what,
+                     "no relock and the factor still", factor));
+    end
+    wait_clock_run(400, what);
+    read_value(COLUMN_PLL_CFG, data);
+    if (data !== 32'd6) begin
+      fail($sformatf("%s: the column relocked and PLL_CFG reads %0d, expected 6", what, data));
+    end
+    wait_ready(32'd6);
+    check_core_period(6);
+    factor = 6;
+    note($sformatf("%s: relocked to 6", what));
+  endtask
+
+  // PLL_CFG written, cut by the AXI4-Lite reset a few cycles after its handshake, and IRQ_ENABLE written in the
+  // first cycle after the reset
+  task automatic cut_write_then_access(int offset, logic [31:0] enable, inout int factor);
+    string what;
+    int stops;
+    bit relocked;
+    realtime enable_taken;
+    what = $sformatf("PLL_CFG 6 cut %0d cycles after its handshake, IRQ_ENABLE %h next", offset, enable);
+    stops = clock_stops;
+    axil_clock_relock(what);
+
+    // cut the write after its handshake
+    axil_post(u_axil.COMMAND_WRITE_REQUEST, COLUMN_PLL_CFG, 32'd6, 4'hF, 16'h0);
+    wait (!u_axil.command_pending);
+    u_axil.ticks(offset);
+    assert_axil_reset();
+
+    // write IRQ_ENABLE in the first cycle after the reset
+    aw_transfer_time = 0.0;
+    axil_post_now(u_axil.COMMAND_WRITE, COLUMN_IRQ_ENABLE, enable, "IRQ_ENABLE write after the AXI4-Lite reset");
+    release_axil_reset();
+    axil_collect();
+    enable_taken = aw_transfer_time;
+    if (u_axil.result_write !== OKAY) begin
+      fail($sformatf("%s: IRQ_ENABLE write answered %s", what, response_name(u_axil.result_write)));
+    end
+    core_ticks(400);
+    check_cut_write(stops, factor, what, relocked);
+
+    // expect the IRQ_ENABLE write held until the relock has restarted the clocks
+    if (enable_taken == 0.0) begin
+      fail($sformatf("%s: IRQ_ENABLE write answered with no AW transfer seen", what));
+    end
+    if (enable_taken < restart_time) begin
+      fail($sformatf("%s: IRQ_ENABLE write taken at %0.1f ns, before the relock restarted the clocks at %0.1f ns",
+                     what, enable_taken, restart_time));
+    end
+    note($sformatf("%s: IRQ_ENABLE write held over the relock, taken at %0.1f ns", what, enable_taken));
+    expect_read(COLUMN_IRQ_ENABLE, enable, OKAY, $sformatf("%s: IRQ_ENABLE", what));
+  endtask
+
+  // PLL_CFG presented a given number of axil_clk_out cycles after a reference edge, and withdrawn in an
+  // AXI4-Lite reset whose pin falls a given number of core cycles after the valids rose. In reset the master
+  // drops the valids, at once or at the first edge, and puts 7 on the data.
+  task automatic withdrawn_write(int phase, int cut, bit drop_at_edge, inout int factor, output bit transferred,
+                                 output bit readies_seen);
+    string what;
+    string drop;
+    int stops;
+    bit relocked;
+    realtime pin_offset;
+    logic [31:0] data;
+    drop = drop_at_edge ? "at the next edge" : "at once";
+    what = $sformatf("PLL_CFG 6 at phase %0d, cut %0d core cycles after its valids rose, dropped %s", phase, cut,
+                     drop);
+    stops = clock_stops;
+    axil_clock_relock(what);
+    expect_write(COLUMN_IRQ_ENABLE, 32'hFF, 4'hF, OKAY, "IRQ_ENABLE before the AXI4-Lite reset");
+
+    // present the write at the given phase
+    clear_transfers();
+    @(posedge ref_clk);
+    u_axil.ticks(phase + 1);
+    axil_post(u_axil.COMMAND_WRITE_WITHDRAWN, COLUMN_PLL_CFG, 32'd6, 4'hF, 16'h0);
+
+    // Cut a drive delay after a core edge, or with no core cycle between, as the master presents the write.
+    if (cut > 0) begin
+      core_ticks(cut);
+      #(DRIVE_DELAY_NS);
+    end else begin
+      wait (s_axil_awvalid === 1'b1);
+    end
+    pin_offset = $realtime - core_rise_time;
+    axil_rst_n = 1'b0;
+    u_axil.exempt = 1'b1;
+
+    // withdraw it in reset, held for three whole cycles
+    fork
+      begin
+        if (drop_at_edge) begin
+          u_axil.tick();
+        end
+        u_axil.withdraw(32'd7);
+        u_axil.reset_master();
+      end
+      begin
+        core_ticks(6);
+        #(pin_offset);
+      end
+    join
+    u_axil.quiet = 1'b1;
+    release_axil_reset();
+    axil_collect();
+    core_ticks(400);
+
+    // judge a write transferred before the cut as a cut write
+    transferred = aw_transfers > 0 && w_transfers > 0;
+    readies_seen = withdrawn_ready_edges > 0;
+    if (transferred) begin
+      note($sformatf("%s: AW and W transferred at %0.1f ns, before the reset", what, aw_transfer_time));
+      check_cut_write(stops, factor, what, relocked);
+    end else begin
+      if (clock_stops != stops) begin
+        wait_clock_run(400, what);
+        read_value(COLUMN_PLL_CFG, data);
+        fail($sformatf("%s: the column relocked after a write that was never transferred, and PLL_CFG reads %0d",
+                       what, data));
+      end
+      axil_state = AXIL_RUNNING;
+      expect_read(COLUMN_PLL_CFG, 32'(factor), OKAY, $sformatf("%s: PLL_CFG", what));
+      check_core_period(factor);
+      note($sformatf("%s: valids high at %0d edges, readies high at %0d edges after the withdrawal, %s %0d", what,
+                     valid_edges, withdrawn_ready_edges, "no transfer and no effect, PLL_CFG still", factor));
+    end
+    expect_read(COLUMN_IRQ_ENABLE, 32'h0, OKAY, $sformatf("%s: IRQ_ENABLE after the AXI4-Lite reset", what));
+  endtask
+
   // AXI4-Lite reset alone
   task automatic run_reset_axil();
     logic [31:0] before_products;
@@ -1507,6 +1691,13 @@ module tmt_column_tb;
     logic [1:0] response;
     int packets_before;
     int stops;
+    int factor;
+    bit drop_at_edge;
+    bit transferred;
+    bit readies_seen;
+    int transferred_cuts;
+    int withdrawn_cuts;
+    int ready_cuts;
     configure(0, DENSE_32X8X64);
     configure(7, SATURATE);
     configure(6, DENSE_8X16X16);
@@ -1577,12 +1768,54 @@ module tmt_column_tb;
       wait_clock_run(400, "relock from a write cut by the AXI4-Lite reset");
       wait_ready(32'd9);
       check_core_period(9);
+      factor = 9;
       note("the cut PLL_CFG write took effect");
     end else begin
       axil_state = AXIL_RUNNING;
       expect_read(COLUMN_PLL_CFG, 32'd10, OKAY, "PLL_CFG after a cut write without relock");
+      factor = 10;
       note("the cut PLL_CFG write had no effect");
     end
+
+    // Skip the cut writes with +skip_cut_writes, so that a design that fails them still shows how it meets the
+    // withdrawn writes, since a run stops at its first failure.
+    if (!$test$plusargs("skip_cut_writes")) begin
+      note("AXI4-Lite reset 0 to 2 cycles after a PLL_CFG handshake, with IRQ_ENABLE written right after it");
+      for (int offset = 0; offset < 3; offset++) begin
+        cut_write_then_access(offset, 32'h07, factor);
+        restore_factor(factor);
+        cut_write_then_access(offset, 32'h0F, factor);
+        restore_factor(factor);
+      end
+    end
+
+    // Sweep the pin's fall by core cycles from the rise of the valids until a cut comes after the handshake,
+    // since the slave's ready latency is not fixed. A master with an asynchronous reset drops its valids as the
+    // pin falls, so its sweep starts a core cycle later, and one with a synchronous reset drops them at the next
+    // edge. Present each write at every axil_clk_out phase of the reference cycle, since the relock request
+    // crosses to the reference clock.
+    note("AXI4-Lite reset before a PLL_CFG handshake, with the write withdrawn");
+    transferred_cuts = 0;
+    withdrawn_cuts = 0;
+    ready_cuts = 0;
+    for (int variant = 0; variant < 2; variant++) begin
+      drop_at_edge = variant == 1;
+      transferred = 1'b0;
+      for (int cut = drop_at_edge ? 0 : 1; cut < 16 && !transferred; cut++) begin
+        for (int phase = 0; phase < (factor + 1) / 2 && !transferred; phase++) begin
+          withdrawn_write(phase, cut, drop_at_edge, factor, transferred, readies_seen);
+          restore_factor(factor);
+          if (transferred) begin
+            transferred_cuts++;
+          end else begin
+            withdrawn_cuts++;
+            ready_cuts += int'(readies_seen);
+          end
+        end
+      end
+    end
+    note($sformatf("%0d PLL_CFG writes withdrawn, %0d of them with the readies high at the next edge, %0d transferred",
+                   withdrawn_cuts, ready_cuts, transferred_cuts));
   endtask
 
   // reference reset alone
@@ -2247,6 +2480,8 @@ module tmt_column_tb;
     cut_beats_left = 0;
     write_response_time = 0.0;
     address_accept_time = 0.0;
+    clear_transfers();
+    aw_transfer_time = 0.0;
     ingress_watch = 1'b0;
     ingress_closed = 1'b0;
     ingress_open_time = 0.0;

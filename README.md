@@ -14,6 +14,13 @@ between the tiles and the distributor (green) and collector (teal) at the spine'
 flow/common/picture.py draws it from the final DEF (`make column-picture COLUMN_FINAL=build/column_relock`, and `make
 tile-picture` for the tile into doc/images/tile_final.png, which releases 1.1 and 1.2 left unchanged).
 
+**Release 1.3: not yet signed off.** rtl/, tb/ and model/ hold release 1.2's relock change and the mend of the
+AXI4-Lite slave's handling of PLL_CFG around `axil_rst_n` (design review rows H2 and H3): the slave takes an access
+only at its handshake, and a relock's factor has a register of its own that `axil_rst_n` leaves alone. The column is
+built as a new run from these sources (`make signoff` builds and signs off tile and column), and the sign-off of that
+run has not yet been recorded here. The bench run reset_axil covers both faults and fails on release 1.2's slave
+(`make bench-base`).
+
 **Release 1.2, commit 95492fb: signed off.** One `make signoff` from a clean checkout of 95492fb (make-signoff-r9,
 [runs/release-1.2.rst](runs/release-1.2.rst)), with `build/` linked to an empty cache folder, from 20:25 to 23:47 UTC
 on 2026-12-24, passed every step: it built release 1.1's tile and column and signed them off (`SIGNOFF PASS tile: 29
@@ -25,11 +32,9 @@ release runs of the sign-off command on that build passed at all three configura
 scan-faults` and `make handoff-faults` passed on it. Release 1.2 removes the relock hang of release 1.1 (a fill to a
 tile with nothing armed held a relock until `ref_rst_n`): the distributor stops taking beats as soon as a relock is
 requested, and the rest of a cut packet is dropped after the release (the interface specification, section Relock).
-rtl/ and the flow still build release 1.1; the RTL, bench and model changes are patches in eco/relock/, which `make
-relock-finish` applies to a copy, resynthesizes with the release's script and swaps into build/column/final.odb,
-writing build/column_relock. The commits after 95492fb change documents, run records and the layout picture, and add
-one part to the bench run relock_armed in the ECO's bench patch (the relock bound with a drain packet under way,
-[runs/bench-relock-egress-r1.rst](runs/bench-relock-egress-r1.rst)), which was not part of release 1.2's sign-off.
+Its RTL, bench and model changes were patches in eco/relock/, which `make
+relock-finish` applied to a copy, resynthesized with the release's script and swapped into build/column/final.odb,
+writing build/column_relock. These rules run at commit 95492fb and are kept in eco/relock/, outside the build and CI.
 
 **Release 1.1, commit 8e2b4a9: signed off.** One `make signoff` from a clean checkout of 8e2b4a9 (make-signoff-r7,
 [runs/release-1.1.rst](runs/release-1.1.rst)), with `build/` linked to an empty cache folder, built both levels and
@@ -185,15 +190,14 @@ cache folder.
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks of every landing (CI runs it through `.ci/run`): the sign-off command's lock, design, bench, coverage and mutants checks, the patched copy's lock, design and bench checks, the tile through global placement, the floorplan check, and the early sign-off of both levels |
-| `make signoff` | release 1.2: the tile to GDS; its sign-off run beside the column's build to GDS; the column's run beside the relock ECO, the hand-off from the ECO's database and the ECO's sign-off run (signoff/column_relock.toml); the project's own checks on the ECO's database, in three chains side by side; logs in build/signoff/logs, results in build/signoff/result.txt |
-| `make relock-finish`, `make relock-copy` | the relock ECO into build/column_relock: the patched copy of the sources in build/relock, its synthesis, the changed cone, repair of the new cells at SS and FF, the route of the changed nets alone, fill, the final files and GDS; `COLUMN_FINAL=build/column_relock` points the hand-off, scan and floorplan rules at its database |
-| `make relock-bench`, `make relock-bench-base` | the patched copy's bench (the twelve runs, relock_unarmed and relock_armed among them), and the same bench over release 1.1's RTL, which must fail on the two new runs |
+| `make test` | the checks of every landing (CI runs it through `.ci/run`): the sign-off command's lock, design, bench, coverage and mutants checks, the tile through global placement, the floorplan check, and the early sign-off of both levels |
+| `make signoff` | the tile to GDS; its sign-off run beside the column's build to GDS; the column's run beside the hand-off and its read-back; the project's own checks, in three chains side by side; logs in build/signoff/logs, results in build/signoff/result.txt |
+| `make bench-base` | the bench over release 1.2's AXI4-Lite slave and resets (from commit f9d7c96), where run reset_axil must fail and every other run pass |
 | `make tile-finish`, `make column-finish` | each level to its final database, netlist, SPEF and GDS, one saved database a stage; the ECO stages are `make tile-eco` and `make column-eco`; after a change to the column's power grid, `make column-pdn COLUMN_WRITE_BUMPS=1` writes the sign-off's bump feed points (signoff/column.bumps.toml) anew |
 | `make handoff`, `make handoff-check`, `make handoff-faults` | the hand-off folder in build/handoff from both final databases (the column's GDS with the tile's merged in, netlists, SPEF, chip-top SDC, abstract LEF, Liberty models at SS, TT and FF, the tile's and the PLL's views, a manifest), its read-back, which also applies both modes' chip-top SDC at a chip top around the models, and that read-back on bad inputs; `make pll-views` writes the PLL's views from their generator into build/pll, which the sign-off compares with the committed ones; see the [integration notes](doc/integration.rst) |
 | `make tile-views` | the tile's abstract LEF and Liberty at SS, TT and FF, and its clock insertion |
-| `make bench` | the ten testbench runs, locally with Verilator |
-| `make bench-random` | the ten runs from Verilator's random initial state, once for each seed in `BENCH_RANDOM_SEEDS` (default 1 2 3), logs in build/sim-random ([runs/bench-random-r1.rst](runs/bench-random-r1.rst)) |
+| `make bench` | the twelve testbench runs, locally with Verilator |
+| `make bench-random` | the twelve runs from Verilator's random initial state, once for each seed in `BENCH_RANDOM_SEEDS` (default 1 2 3), logs in build/sim-random ([runs/bench-random-r1.rst](runs/bench-random-r1.rst)) |
 | `make model` | the Murphi models of set ownership and of the bank pipeline |
 | `make check-flat`, `check-clock`, `check-ir`, `check-slvt`, `check-faults` | flat timing of both levels, insertion and skew across levels, the IR sum, the SLVT share, and each of them on a bad input |
 | `make scan-shift-final`, `make scan-shift-column`, `make scan-faults` | scan shift through every chain of the routed tile and column, and the check on planted faults |
@@ -209,6 +213,7 @@ cache folder.
 | model/ | the Python reference model and the Murphi models |
 | flow/ | Yosys and OpenROAD scripts by level and stage, the constraints by mode, and the project's own checks |
 | views/tmt_pll/ | the PLL's LEF, Liberty and Verilog model |
+| eco/relock/ | release 1.2's relock ECO (patches, scripts, make rules and sign-off configuration), outside the build and CI; it runs at commit 95492fb, where its make rules are mk/relock.mk and its configuration signoff/column_relock.toml |
 | signoff/ | the sign-off configurations and the pending list; the `*.limits.toml` files are the specification's |
 | doc/ | the specification, interface, review table, models, PLL views and budgets |
 | runs/ | the table of runs, runs/signoff.csv, and a record of each run that decided something |
