@@ -320,6 +320,33 @@ if {$step ne "route"} {
 # read 33 ps optimistic on the row reset path through u_tile2 into the ingress spine once it was routed, and in
 # make-signoff-r2 a repair to +40.4 ps on the estimate read -4.8 ps on the new wires, 45 ps apart.
 if {$step eq "route"} {
+  # Before the setup repair, take hold buffers off the paths that hold less than its margin. The hold steps at FF run
+  # in sessions of their own, cannot see setup at SS and read the nets that earlier steps touched on the placement
+  # estimate: in the first build of release 1.3 they put two hold buffers at s_axis_tlast, 217 ps at SS on the path
+  # into the distributor's ready register, which then missed setup by 29 ps on the routed wires with 110 ps of hold
+  # to spare at FF. The check steps judge hold on the routed wires.
+  set hold_buffers {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max [expr {$setup_margin + 60}] -group_path_count 1000 \
+                      -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set pin_name [get_full_name [get_property $point pin]]
+      set slash [string last / $pin_name]
+      if {$slash < 0} continue
+      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      if {$inst ne "NULL" && [string match hold* [$inst getName]] && [string match HB*xp67_* [[$inst getMaster] getName]]
+          && [$inst getName] ni $hold_buffers} {
+        lappend hold_buffers [$inst getName]
+      }
+    }
+  }
+  figure hold_buffers_on_setup_paths [llength $hold_buffers]
+  if {[llength $hold_buffers]} {
+    puts "eco: removing [join $hold_buffers]"
+    remove_buffers {*}$hold_buffers
+    reload_parasitics ${step}_input
+    figure setup_ps_unheld [format %.1f [worst_slack -max]]
+  }
+
   set setup_before [worst_slack -max]
   set route_setup_margin [expr {$setup_margin + 60}]
   figure setup_ps_before [format %.1f $setup_before]
