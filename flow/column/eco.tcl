@@ -320,11 +320,12 @@ if {$step ne "route"} {
 # read 33 ps optimistic on the row reset path through u_tile2 into the ingress spine once it was routed, and in
 # make-signoff-r2 a repair to +40.4 ps on the estimate read -4.8 ps on the new wires, 45 ps apart.
 if {$step eq "route"} {
-  # Before the setup repair, take hold buffers off the paths that hold less than its margin. The hold steps at FF run
-  # in sessions of their own, cannot see setup at SS and read the nets that earlier steps touched on the placement
-  # estimate: in the first build of release 1.3 they put two hold buffers at s_axis_tlast, 217 ps at SS on the path
-  # into the distributor's ready register, which then missed setup by 29 ps on the routed wires with 110 ps of hold
-  # to spare at FF. The check steps judge hold on the routed wires.
+  # Before the setup repair, swap the hold buffers on paths that hold less than its margin for plain buffers of the
+  # same flavour, which keeps their nets for the incremental route (remove_buffers stops it on GRT-0703). The hold
+  # steps at FF run in sessions of their own, cannot see setup at SS and read the nets that earlier steps touched on
+  # the placement estimate: in the first build of release 1.3 they put two hold buffers at s_axis_tlast, 217 ps at
+  # SS on the path into the distributor's ready register, which then missed setup by 29 ps on the routed wires with
+  # 110 ps of hold to spare at FF. The check steps judge hold on the routed wires.
   set hold_buffers {}
   foreach path_end [find_timing_paths -path_delay max -slack_max [expr {$setup_margin + 60}] -group_path_count 1000 \
                       -endpoint_path_count 1] {
@@ -340,9 +341,13 @@ if {$step eq "route"} {
     }
   }
   figure hold_buffers_on_setup_paths [llength $hold_buffers]
+  foreach name $hold_buffers {
+    set inst [$block findInst $name]
+    set master [regsub {^HB\dxp67_} [[$inst getMaster] getName] BUFx2_]
+    puts "eco: $name from [[$inst getMaster] getName] to $master"
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
   if {[llength $hold_buffers]} {
-    puts "eco: removing [join $hold_buffers]"
-    remove_buffers {*}$hold_buffers
     reload_parasitics ${step}_input
     figure setup_ps_unheld [format %.1f [worst_slack -max]]
   }
