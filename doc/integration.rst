@@ -333,7 +333,8 @@ release 1.1, which armed every tile that it sent a fill to before it wrote PLL_C
      - The AXI4-Lite slave and the column registers. Tile windows answer SLVERR and both
        streams are held.
    * - ``axil_rst_n`` alone
-     - The tiles and both streams. A tile access in flight completes on the core side.
+     - The tiles and both streams. A tile access in flight completes on the core side, and a
+       PLL_CFG write taken before the reset still relocks the column with its own factor.
    * - ``ref_rst_n``
      - Nothing. The whole column restarts, and the stream partners must restart their packets.
    * - Loss of lock

@@ -1,5 +1,7 @@
 # Kept for the record and no longer run: this configuration judges release 1.2's relock ECO at commit 95492fb,
-# where it is signoff/column_relock.toml.
+# where it is signoff/column_relock.toml. Its crossing reasons for relock_value to pll_cfg and for pll_cfg to
+# s_axil_rdata are untrue of release 1.2 across axil_rst_n (design review rows H2 and H3); the column's configuration
+# gives the reasons that the mended slave of release 1.3 makes true.
 # The column after the relock ECO on release 1.1's routed column (see the specification, section Relock, and the
 # integration notes). Its limits are the column's, unchanged; the drop analysis takes the same bump feed points, since
 # the ECO leaves the power grid as it was.

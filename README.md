@@ -134,10 +134,19 @@ Known weaknesses, each found by a run or by reading the design:
 
 - A detailed route in a new session over an existing route starts over on the whole die, so both timing ECO stages
   route every net again along the kept guides when they have anything to repair (about half an hour at the column).
-  The relock ECO avoids it: it routes only its 12 changed nets in a scratch session with every other net held
-  dont_touch, in 5.7 minutes at 6 threads, and splices their wires back (eco-relock-r5). Held as special wires
-  instead, the kept nets were not judged for corner spacing, and the sign-off found four misses (eco-relock-r4). The
-  column's second repair, of slew on the new wires, routes only its touched nets in the same session (4 minutes).
+  Release 1.2's relock ECO avoided it by routing only its 12 changed nets in a scratch session with every other net
+  held dont_touch (eco-relock-r5). The column's second repair, of slew on the new wires, routes only its touched
+  nets in the same session (4 minutes).
+- The column ECO stage's repair steps read the nets that an earlier step touched on the placement estimate, which
+  can be far from the routed wires: on the mended column's first build the path from `s_axis_tlast` into the
+  distributor's ready register read +59.4 ps at SS on the estimate and -29.2 ps routed, after the FF hold steps had
+  put two hold buffers on it. The route step now takes hold buffers off paths within its setup margin, and the check
+  steps judge hold on the routed wires; no step repairs setup or hold after the route.
+- The bench run reset_axil catches release 1.2's withdrawn-write fault only at some phases of the reference cycle,
+  sweeps them at factor 8 only, and judges a cut write's relock but not its bound ([runs/axil-reset-r1.rst](runs/axil-reset-r1.rst)).
+- From Verilator's random initial state, seeds 4 and 9 fail at start-up in several runs (`axil_clk_out` rises while
+  the PLL-clocked domains are held in reset, at the second core edge); they fail alike on release 1.2's RTL, and `make
+  bench-random` runs seeds 1, 2 and 3 only. Not mended.
 - extract_parasitics drops the wires' patches, so a stage that extracts must write its database first or extract in a
   session of its own. The column's ECO stage broke this once (make-signoff-r4) and now extracts in its own session;
   the sign-off's routing group shows a relapse.
@@ -179,7 +188,8 @@ Known weaknesses, each found by a run or by reading the design:
 - The level scripts repeat their opening lines and the filler list, and the two placement scripts repeat their
   constraint checks and scan swap; they are not shared in flow/common. The relock ECO's scripts repeat the column
   ECO stage's opening lines and its legalization with kept cells locked (eco/relock/repair.tcl, patch.tcl), and
-  route.py and cone.py each read one section of a DEF with the same loop.
+  route.py and cone.py each read one section of a DEF with the same loop. The AXI4-Lite master model's withdrawable
+  write repeats ten lines of its write request (tb/tmt_axil_master.sv).
 
 ## Use
 
