@@ -12,7 +12,7 @@ column,power_mw,590.127
 column,setup_slack_ns,0.046638
 column,synth_cells,11291
 column,timed_endpoints,13985
-column,wire_length_um,275825
+column,wire_length_um,268173
 column_relock,bench_mac_permille,982
 column_relock,cell_area_um2,2097.13
 column_relock,core_area_um2,172511

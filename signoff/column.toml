@@ -118,7 +118,7 @@ reason = "each reset pin enters a synchronizer in its own domain: core_rst_n and
 scheme = "reset"
 modes = ["func"]
 from = ["u_pll.lock", "domain_run_reg", "ref_reset_n_reg"]
-to = ["u_reset_root.u_core_pll_sync.first_stage_reg", "core_pll_reset_n_reg", "u_reset_root.u_axil_pll_sync.first_stage_reg", "u_reset_root.axil_pll_reset_n_reg"]
+to = ["u_reset_root.u_core_pll_sync.first_stage_reg", "core_pll_reset_n_reg", "u_reset_root.u_axil_pll_sync.first_stage_reg", "axil_pll_reset_n_reg"]
 reason = "a loss of lock, the controller's hold and the reference reset clear the core and AXI4-Lite reset synchronizers asynchronously, and each releases in its own clock"
 
 [[crossing]]
