@@ -90,5 +90,34 @@ the setup repair took to +75.1 ps. On the routed wires:
 Hold at FF in ``shift`` mode holds 5.9 ps, under the stage's 10 ps margin, in both runs; the repair at FF had reached
 +10.1 ps on the estimate. Setup at SS is 27.3 ps below release 1.1's +46.6 ps.
 
-Not run on column-r20: the sign-off command's full run and the project's checks. The clean ``make signoff`` of
-commit 6dc24b3 runs them.
+Sign-off of the development build
+---------------------------------
+
+The sign-off command and the project's checks ran on column-r20 and the tile of the same build, in the development
+build folder, from 11:53 to about 14:00 UTC:
+
+- The column's first run (before the tile's) failed crossings, levels and record. Crossings found the AXI4-Lite
+  domain's PLL-derived reset synchronizer under a new flat name, ``axil_pll_reset_n_reg``, since it is now a port of
+  the reset root; commit 1e8ef58 names it in the reset crossing, and crossings then passed alone (10 of 10). Record
+  failed on the wire length, 268,173 um against release 1.1's 275,825 um (2.8% less); a ``--record`` run of the
+  routing check wrote the new figure to runs/signoff.csv. Levels failed, and the power figure read 11.6 mW, because
+  the tile's own run had not yet been made. Every other group passed, the mutants with the same two survivors as
+  before.
+- ``signoff run signoff/tile.toml -j 4``: ``SIGNOFF PASS tile: 29 passed``, the same figures as release 1.2's tile.
+- ``signoff run signoff/column.toml -j 8`` at commit 1e8ef58, after the tile's run, from 13:13 to 13:56 UTC::
+
+     SIGNOFF PASS column: 31 passed; not applicable: frozen, antenna, faults
+     figures: bench_mac_permille=982 synth_cells=11317 die_area_um2=1.7269e+05 core_area_um2=1.7251e+05 cell_area_um2=2122.4 wire_length_um=2.6817e+05 power_mw=590.1 period_ns=10 setup_slack_ns=0.019316 hold_slack_ns=0.005942 timed_endpoints=14017 exceptions=19 excepted_endpoints=137 max_delays_ns=1
+
+  Its record check passed 16 of 16 against runs/signoff.csv of 1e8ef58, and its drc ran on the sign-off's sampled
+  windows, as in every column run.
+- The project's checks, on the column's first run's netlist and parasitics (the same layout) and the tile's run:
+  ``check-flat`` (``func`` setup +16.1 ps at SS, hold +7.9 ps at FF; ``shift`` hold +12.6 ps at SS and +5.9 ps at FF),
+  ``check-clock`` (skew 68.9 ps at SS; ``core_clk_out`` +0.6 / -0.5 ps and ``axil_clk_out`` +4.4 / +2.2 ps at SS / FF),
+  ``handoff`` and ``handoff-check`` (CHECK PASS), ``check-slvt`` (column 3.6%), ``scan-shift-final`` and
+  ``scan-shift-column`` (4,821 bits, 2,009 pulses of each forwarded clock), ``xstate`` (1,362 checks) and
+  ``check-floorplan-final`` all passed. ``check-ir``, on the second column run's report: VDD 9.03 mV (1.43%), VSS
+  9.70 mV (1.54%), VDDA 0.48 mV (0.08%) against 12.6 mV. Read on the first column run's report, which lacked the
+  tiles' power, it had given 5.33 mV on VDD, so that figure is not used.
+
+Not run on this build: the clean-checkout ``make signoff`` of 1e8ef58, the release runs and the fault checks.

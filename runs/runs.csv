@@ -69,3 +69,5 @@ make-signoff-r9,95492fb,column,ECO stage routed and extracted,46.6,0.0,8.0,0,0,2
 make-signoff-r9,95492fb,column,relock ECO routed and extracted,46.8,0.0,7.7,,0,2097.1,14653,83.5,4.0
 column-r19,a98e547,column,ECO stage routed and extracted,-29.2,-29.2,8.0,,0,2122.5,14793,83.5,3.7
 column-r20,6dc24b3,column,ECO stage routed and extracted,19.3,0.0,8.0,,0,2122.4,14793,83.5,3.7
+column-r20 sign-off,1e8ef58,tile,sign-off run on the development build,101.5,0.0,13.0,,0,3468.7,25144,56.5,1.7
+column-r20 sign-off,1e8ef58,column,sign-off run on the development build,19.3,0.0,5.9,,0,2122.4,14793,83.5,3.6

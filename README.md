@@ -8,18 +8,36 @@ the [specification](doc/spec.rst), and its ports and registers in the [interface
 
 ![Routed column](doc/images/column_final.png)
 
-The routed column of release 1.2 (make-signoff-r9, the relock ECO's database build/column_relock): eight tiles (blue),
+The routed column of the release 1.3 candidate (column-r20, the development build of 1e8ef58): eight tiles (blue),
 west unmirrored and east mirrored, facing the spine, the PLL in its ring at the northwest corner, the spine's cells
 between the tiles and the distributor (green) and collector (teal) at the spine's foot, pins red.
-flow/common/picture.py draws it from the final DEF (`make column-picture COLUMN_FINAL=build/column_relock`, and `make
-tile-picture` for the tile into doc/images/tile_final.png, which releases 1.1 and 1.2 left unchanged).
+flow/common/picture.py draws it from the final DEF (`make column-picture`, and `make tile-picture` for the tile into
+doc/images/tile_final.png, which releases 1.1 to 1.3 left unchanged).
 
-**Release 1.3: not yet signed off.** rtl/, tb/ and model/ hold release 1.2's relock change and the mend of the
-AXI4-Lite slave's handling of PLL_CFG around `axil_rst_n` (design review rows H2 and H3): the slave takes an access
-only at its handshake, and a relock's factor has a register of its own that `axil_rst_n` leaves alone. The column is
-built as a new run from these sources (`make signoff` builds and signs off tile and column), and the sign-off of that
-run has not yet been recorded here. The bench run reset_axil covers both faults and fails on release 1.2's slave
-(`make bench-base`).
+**Release 1.3, candidate commit 1e8ef58: not signed off.** rtl/, tb/ and model/ hold release 1.2's relock change
+and the mend of the AXI4-Lite slave's handling of PLL_CFG around `axil_rst_n` (design review rows H2 and H3): the
+slave takes an access only at its handshake, and a relock's factor has a register of its own that `axil_rst_n`
+leaves alone. Run reset_axil covers both faults and fails on release 1.2's slave (`make bench-base`,
+[runs/axil-reset-r1.rst](runs/axil-reset-r1.rst)). The column is a new run from these sources, not an ECO:
+`make signoff` builds and signs off tile and column, and release 1.2's ECO stays in eco/relock/. The column's ECO
+stage now swaps hold buffers off paths within its setup margin before its setup repair, since the first build missed
+setup by 29.2 ps through two of them ([runs/column-r19.rst](runs/column-r19.rst)). On the development build of
+these sources (column-r20, on the tile of the same build), the sign-off command gave `SIGNOFF PASS tile: 29 passed`
+and `SIGNOFF PASS column: 31 passed` (record 16 of 16), and every project check passed (figures below). The one `make signoff` from a clean
+checkout of 1e8ef58 that a release needs has not run to its end, so release 1.3 is not signed off, and its release
+runs and fault checks have not run. `make test` passed on 1e8ef58 with an empty `HOME`.
+
+| Figure, release 1.3 candidate (development build of 1e8ef58) | Required | Measured | Run |
+|---|---|---|---|
+| Setup at SS, column top | 1.0 GHz | +19.3 ps in `func` | column-r20, the column's sign-off run |
+| Hold, column top | met at every corner | +5.9 ps at FF (`shift`), +8.0 ps (`func`) | column-r20, the column's sign-off run |
+| Flat timing across both levels | closes both modes at SS and FF | `func`: setup +16.1 ps at SS, hold +7.9 ps at FF; `shift`: hold +12.6 ps at SS, +5.9 ps at FF | `make check-flat` on column-r20 |
+| Insertion delay from the PLL pin | 600 ps (700 ps on `axil_clk`) | `core_clk` 515.8 to 576.0 ps at SS; `axil_clk` 507.2 to 514.7 ps | `make check-clock` on column-r20 |
+| Skew across both levels | 100 ps | 68.9 ps at SS (109.8 ps at FF, reported, not judged) | `make check-clock` on column-r20 |
+| Forwarded clocks | within 10 ps at SS and FF | `core_clk_out` +0.6 / -0.5 ps, `axil_clk_out` +4.4 / +2.2 ps (SS / FF) | `make check-clock` on column-r20 |
+| Static IR drop, both levels added | 2% | VDD 9.03 mV (1.43%), VSS 9.70 mV (1.54%), VDDA 0.48 mV (0.08%) against 12.6 mV | `make check-ir` on column-r20 |
+| SLVT share | at most 32% | tile 1.7%, column 3.6% | `make check-slvt` on column-r20 |
+| Column top cells | about 14,000 (limit 28,000) | 11,326 synthesized, 14,793 routed | column-r20 |
 
 **Release 1.2, commit 95492fb: signed off.** One `make signoff` from a clean checkout of 95492fb (make-signoff-r9,
 [runs/release-1.2.rst](runs/release-1.2.rst)), with `build/` linked to an empty cache folder, from 20:25 to 23:47 UTC
@@ -59,7 +77,8 @@ clock alone.
 
 ## Targets
 
-Figures are release 1.2's, from make-signoff-r9 (commit 95492fb): the sign-off runs of the tile, the column and the
+Figures are those of release 1.2, the latest signed-off release, from make-signoff-r9 (commit 95492fb); the
+release 1.3 candidate's are in the table under its status above: the sign-off runs of the tile, the column and the
 ECO's database (column_relock) and the project's own checks in that run, each of which printed the figure in its log
 (build/signoff/logs). The column's figures are column_relock's, the delivered database; the base column's run gave
 setup +46.6 ps and hold +8.0 ps, as in release 1.1. Figures marked *estimate* rest on the SRAM's typical-only timing
@@ -94,7 +113,7 @@ Closed:
 
 - The specification, the [design review](doc/design_review.rst) table with findings F1 and F2 of release 1.1, the
   two Murphi models (`make model`), the RTL of both levels (frozen, with one fix since, and reopened once for the
-  second forwarded clock), the testbench's ten runs against the reference model, which drive and sample the
+  second forwarded clock), the testbench's runs against the reference model (ten in release 1.1, twelve since), which drive and sample the
   AXI4-Lite ports on `axil_clk_out`, and the mutant checks of both levels with better tests for the survivors that a
   port could show ([runs/mutants-r1.rst](runs/mutants-r1.rst), [runs/mutants-r2.rst](runs/mutants-r2.rst)).
 - The tile to GDS with scan chains, clock tree, routing, fill, the ECO stage (flow/tile/eco.tcl) and its views
@@ -117,14 +136,23 @@ Closed:
   dead gates removed, placement of the new cells with every kept cell locked, repair on the new cells alone, a route
   of only the changed nets against dont_touch kept nets in a scratch session, spliced back, fill, and the final
   files; the bench runs relock_unarmed and relock_armed, which fail on release 1.1's RTL with a time-out and pass on
-  the patched copy (`make relock-bench-base`, `make relock-bench`); design review rows H1 and G1 to G3; and
+  the patched copy (`make relock-bench-base`, `make relock-bench`, at commit 95492fb); design review rows H1 and G1
+  to G3; and
   `make signoff` from a clean checkout at 95492fb (make-signoff-r9): SIGNOFF PASS at tile, column and
   column_relock, the hand-off from the ECO's database built and read back, and every project check on the ECO's
   database, each check seen to fail on a bad input on that build ([runs/release-1.2.rst](runs/release-1.2.rst)).
+- Release 1.3's sources: the relock change merged into rtl/, tb/ and model/, the AXI4-Lite slave's mend (design
+  review rows H2 and H3) with the crossing reasons of signoff/column.toml that rest on it, the bench parts of run
+  reset_axil that fail on release 1.2's slave (`make bench-base`), and the column's new layout from them
+  (column-r20) with the ECO stage's swap of hold buffers on setup paths.
 - The hand-off views with both forwarded clocks: Liberty models with the `s_axil_*` arcs on `axil_clk_out` and an
   early model beside the late one at each corner, and chip-top SDC for each mode and corner with `axil_clk_out`'s
   early and late latency against `core_clk_out`, applied at a chip top around the models by `make handoff-check`.
 - The [integration notes](doc/integration.rst) for the chip integrator, with the hand-off views.
+
+Open for release 1.3: one `make signoff` from a clean checkout of 1e8ef58, the release runs of the sign-off command
+on that build, and `make check-faults`, `make scan-faults` and `make handoff-faults` on it. The figures above come
+from the development build and from the column's sign-off run on it, not from a clean-checkout run.
 
 Open for releases 1.1 and 1.2: nothing. What their release records list as not run stands
 ([runs/release-1.1.rst](runs/release-1.1.rst), [runs/release-1.2.rst](runs/release-1.2.rst), What was not run), and
@@ -142,6 +170,9 @@ Known weaknesses, each found by a run or by reading the design:
   distributor's ready register read +59.4 ps at SS on the estimate and -29.2 ps routed, after the FF hold steps had
   put two hold buffers on it. The route step now takes hold buffers off paths within its setup margin, and the check
   steps judge hold on the routed wires; no step repairs setup or hold after the route.
+- On column-r20, hold at FF in `shift` mode is +5.9 ps in the ECO stage's check and in flat timing, under the ECO
+  stage's own 10 ps margin (its repair had reached +10.1 ps on the placement estimate); the sign-off needs only a
+  positive slack.
 - The bench run reset_axil catches release 1.2's withdrawn-write fault only at some phases of the reference cycle,
   sweeps them at factor 8 only, and judges a cut write's relock but not its bound ([runs/axil-reset-r1.rst](runs/axil-reset-r1.rst)).
 - From Verilator's random initial state, seeds 4 and 9 fail at start-up in several runs (`axil_clk_out` rises while
