@@ -20,11 +20,11 @@ slave takes an access only at its handshake, and a relock's factor has a registe
 leaves alone. Run reset_axil covers both faults and fails on release 1.2's slave (`make bench-base`,
 [runs/axil-reset-r1.rst](runs/axil-reset-r1.rst)). The column is a new run from these sources, not an ECO:
 `make signoff` builds and signs off tile and column, and release 1.2's ECO stays in eco/relock/. The column's ECO
-stage now swaps hold buffers off paths within its setup margin before its setup repair, since the first build missed
-setup by 29.2 ps through two of them ([runs/column-r19.rst](runs/column-r19.rst)). On the development build of
+stage now swaps the hold buffers on paths within its setup margin for plain buffers before its setup repair, since
+the first build missed setup by 29.2 ps through two of them ([runs/column-r19.rst](runs/column-r19.rst)). On the development build of
 these sources (column-r20, on the tile of the same build), the sign-off command gave `SIGNOFF PASS tile: 29 passed`
 and `SIGNOFF PASS column: 31 passed` (record 16 of 16), and every project check passed (figures below). The one `make signoff` from a clean
-checkout of 1e8ef58 that a release needs has not run to its end, so release 1.3 is not signed off, and its release
+checkout of 1e8ef58 that a release needs takes about three hours and has not run to its end, so release 1.3 is not signed off, and its release
 runs and fault checks have not run. `make test` passed on 1e8ef58 with an empty `HOME`.
 
 | Figure, release 1.3 candidate (development build of 1e8ef58) | Required | Measured | Run |
