@@ -71,3 +71,7 @@ column-r19,a98e547,column,ECO stage routed and extracted,-29.2,-29.2,8.0,,0,2122
 column-r20,6dc24b3,column,ECO stage routed and extracted,19.3,0.0,8.0,,0,2122.4,14793,83.5,3.7
 column-r20 sign-off,1e8ef58,tile,sign-off run on the development build,101.5,0.0,13.0,,0,3468.7,25144,56.5,1.7
 column-r20 sign-off,1e8ef58,column,sign-off run on the development build,19.3,0.0,5.9,,0,2122.4,14793,83.5,3.6
+make-signoff-r10,1e8ef58,tile,ECO stage routed and extracted,101.8,0.0,13.0,0,0,3468.7,25144,56.5,1.7
+make-signoff-r10,1e8ef58,column,ECO stage routed and extracted,19.3,0.0,8.0,0,0,2122.4,14793,83.5,3.6
+make-signoff-r10,1e8ef58,tile,sign-off run,101.5,0.0,13.0,,0,3468.7,25144,56.5,1.7
+make-signoff-r10,1e8ef58,column,sign-off run,19.3,0.0,5.9,,0,2122.4,14793,83.5,3.6

@@ -8,36 +8,28 @@ the [specification](doc/spec.rst), and its ports and registers in the [interface
 
 ![Routed column](doc/images/column_final.png)
 
-The routed column of the release 1.3 candidate (column-r20, the development build of 1e8ef58): eight tiles (blue),
+The routed column of release 1.3 (column-r20, the development build of 1e8ef58, whose layout the release run
+make-signoff-r10 repeated exactly): eight tiles (blue),
 west unmirrored and east mirrored, facing the spine, the PLL in its ring at the northwest corner, the spine's cells
 between the tiles and the distributor (green) and collector (teal) at the spine's foot, pins red.
 flow/common/picture.py draws it from the final DEF (`make column-picture`, and `make tile-picture` for the tile into
 doc/images/tile_final.png, which releases 1.1 to 1.3 left unchanged).
 
-**Release 1.3, candidate commit 1e8ef58: not signed off.** rtl/, tb/ and model/ hold release 1.2's relock change
-and the mend of the AXI4-Lite slave's handling of PLL_CFG around `axil_rst_n` (design review rows H2 and H3): the
-slave takes an access only at its handshake, and a relock's factor has a register of its own that `axil_rst_n`
-leaves alone. Run reset_axil covers both faults and fails on release 1.2's slave (`make bench-base`,
-[runs/axil-reset-r1.rst](runs/axil-reset-r1.rst)). The column is a new run from these sources, not an ECO:
-`make signoff` builds and signs off tile and column, and release 1.2's ECO stays in eco/relock/. The column's ECO
-stage now swaps the hold buffers on paths within its setup margin for plain buffers before its setup repair, since
-the first build missed setup by 29.2 ps through two of them ([runs/column-r19.rst](runs/column-r19.rst)). On the development build of
-these sources (column-r20, on the tile of the same build), the sign-off command gave `SIGNOFF PASS tile: 29 passed`
-and `SIGNOFF PASS column: 31 passed` (record 16 of 16), and every project check passed (figures below). The one `make signoff` from a clean
-checkout of 1e8ef58 that a release needs takes about three hours and has not run to its end, so release 1.3 is not signed off, and its release
-runs and fault checks have not run. `make test` passed on 1e8ef58 with an empty `HOME`.
-
-| Figure, release 1.3 candidate (development build of 1e8ef58) | Required | Measured | Run |
-|---|---|---|---|
-| Setup at SS, column top | 1.0 GHz | +19.3 ps in `func` | column-r20, the column's sign-off run |
-| Hold, column top | met at every corner | +5.9 ps at FF (`shift`), +8.0 ps (`func`) | column-r20, the column's sign-off run |
-| Flat timing across both levels | closes both modes at SS and FF | `func`: setup +16.1 ps at SS, hold +7.9 ps at FF; `shift`: hold +12.6 ps at SS, +5.9 ps at FF | `make check-flat` on column-r20 |
-| Insertion delay from the PLL pin | 600 ps (700 ps on `axil_clk`) | `core_clk` 515.8 to 576.0 ps at SS; `axil_clk` 507.2 to 514.7 ps | `make check-clock` on column-r20 |
-| Skew across both levels | 100 ps | 68.9 ps at SS (109.8 ps at FF, reported, not judged) | `make check-clock` on column-r20 |
-| Forwarded clocks | within 10 ps at SS and FF | `core_clk_out` +0.6 / -0.5 ps, `axil_clk_out` +4.4 / +2.2 ps (SS / FF) | `make check-clock` on column-r20 |
-| Static IR drop, both levels added | 2% | VDD 9.03 mV (1.43%), VSS 9.70 mV (1.54%), VDDA 0.48 mV (0.08%) against 12.6 mV | `make check-ir` on column-r20 |
-| SLVT share | at most 32% | tile 1.7%, column 3.6% | `make check-slvt` on column-r20 |
-| Column top cells | about 14,000 (limit 28,000) | 11,326 synthesized, 14,793 routed | column-r20 |
+**Release 1.3, commit 1e8ef58: signed off.** One `make signoff` from a clean checkout of 1e8ef58 (make-signoff-r10,
+[runs/release-1.3.rst](runs/release-1.3.rst)), with `build/` linked to an empty cache folder, from 14:10 to 16:50 UTC
+on 2026-12-25, passed every step: it built the tile and the column to GDS and signed them off (`SIGNOFF PASS tile:
+29 passed`, `SIGNOFF PASS column: 31 passed`, record 16 of 16), built the hand-off from the column's final database
+and read it back (`CHECK PASS handoff`), and passed every project check. The release runs of the sign-off command on
+that build passed at both levels, and `make check-faults`, `make scan-faults` and `make handoff-faults` passed on it.
+`make test` passed on 1e8ef58 with an empty `HOME`. rtl/, tb/ and model/ hold release 1.2's relock change and the
+mend of the AXI4-Lite slave's handling of PLL_CFG around `axil_rst_n` (design review rows H2 and H3): the slave takes
+an access only at its handshake, and a relock's factor has a register of its own that `axil_rst_n` leaves alone.
+Run reset_axil covers both faults and fails on release 1.2's slave (`make bench-base`,
+[runs/axil-reset-r1.rst](runs/axil-reset-r1.rst)). The column is a new run from these sources, not an ECO, and
+release 1.2's ECO stays in eco/relock/. The column's ECO stage swaps the hold buffers on paths within its setup
+margin for plain buffers before its setup repair, since the first build missed setup by 29.2 ps through two of them
+([runs/column-r19.rst](runs/column-r19.rst)). The build repeated the development build column-r20 exactly (the same
+final netlists, and the same DEF files and SPEF apart from their date lines), so the figures of both agree.
 
 **Release 1.2, commit 95492fb: signed off.** One `make signoff` from a clean checkout of 95492fb (make-signoff-r9,
 [runs/release-1.2.rst](runs/release-1.2.rst)), with `build/` linked to an empty cache folder, from 20:25 to 23:47 UTC
@@ -77,35 +69,33 @@ clock alone.
 
 ## Targets
 
-Figures are those of release 1.2, the latest signed-off release, from make-signoff-r9 (commit 95492fb); the
-release 1.3 candidate's are in the table under its status above: the sign-off runs of the tile, the column and the
-ECO's database (column_relock) and the project's own checks in that run, each of which printed the figure in its log
-(build/signoff/logs). The column's figures are column_relock's, the delivered database; the base column's run gave
-setup +46.6 ps and hold +8.0 ps, as in release 1.1. Figures marked *estimate* rest on the SRAM's typical-only timing
-view, on its stated 5 mW, or on the tile's Liberty and abstract at the column level. Records are in [runs](runs/).
+Figures are those of release 1.3, the latest signed-off release, from make-signoff-r10 (commit 1e8ef58): the sign-off
+runs of the tile and the column and the project's own checks in that run, each of which printed the figure in its
+log (build/signoff/logs). Figures marked *estimate* rest on the SRAM's typical-only timing view, on its stated 5 mW,
+or on the tile's Liberty and abstract at the column level. Release 1.2's figures are in
+[runs/release-1.2.rst](runs/release-1.2.rst). Records are in [runs](runs/).
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Sustained MACs per tile, 32x64x64 product | at least 875 per mille | 982 per mille | bench `workload`, the three sign-off runs of make-signoff-r9 | met |
-| Setup at SS, 5% OCV, 30 ps uncertainty, tile | 1.0 GHz | +101.5 ps in `func` (paths at the SRAMs are an estimate) | make-signoff-r9 | met |
-| Hold at FF (and SS, TT), tile | met | +13.0 ps at FF, both modes | make-signoff-r9 | met |
-| Setup at SS, column top | 1.0 GHz | +46.8 ps at SS in `func`, +679.1 ps in `shift` (an estimate, on the tile's Liberty) | make-signoff-r9, column_relock | met |
-| Hold, column top | met at every corner, both modes | +7.7 ps at FF, both modes (an estimate, on the tile's Liberty) | make-signoff-r9, column_relock | met |
-| Flat timing across both levels with extracted parasitics | closes both modes at SS and FF | `func`: setup +40.8 ps at SS, hold +8.3 ps at FF; `shift`: hold +17.8 ps at SS, +7.2 ps at FF, every endpoint constrained | `make check-flat` in make-signoff-r9 | met |
-| Insertion delay from the PLL pin | 600 ps (700 ps on `axil_clk`) | `core_clk` 533.3 to 586.9 ps at SS; `axil_clk` 505.4 to 516.4 ps | `make check-clock` in make-signoff-r9 | met |
-| Skew across both levels | 100 ps | 81.5 ps at SS over 27,419 register and SRAM clock pins of both levels (116.1 ps at FF, reported, not judged) | `make check-clock` in make-signoff-r9 | met at SS |
-| Forwarded clocks, each against its own port registers | within 10 ps at SS and FF (the specification, section Forwarded clocks) | `core_clk_out` -1.8 ps at SS, -1.8 ps at FF; `axil_clk_out` +7.7 ps at SS, +0.4 ps at FF; `axil_clk_out` 19.8 ps (SS) and 66.7 ps (FF) ahead of `core_clk_out` | `make check-clock` in make-signoff-r9 | met |
-| Static IR drop | 2% on VDD, VSS, VDDA (tile 0.5%, column 1.5%) | tile 0.29% VDD, 0.29% VSS; column 1.00% VDD, 1.10% VSS, 0.07% VDDA; both levels added against 12.6 mV (2% of 0.63 V): VDD 9.03 mV (1.43%), VSS 9.70 mV (1.54%), VDDA 0.48 mV (0.08%); an estimate, with each SRAM at 5 mW | make-signoff-r9, its `make check-ir` | met |
-| Tile outline and utilization | near square, 54% at start | 131.706 x 131.760 um (core 127.386 x 127.440 um), 53.8% at floorplan, 56.5% routed | make-signoff-r9 | met |
-| Column outline | 172,500 to 172,900 um2 | 275.40 x 627.04 um, 172,687 um2 | make-signoff-r9 | met |
-| Top channels and layers | at most 12 um, routes to M7, M8/M9 power | spine 11.988 um, south channel 12.000 um, no signal wire above M7 | `make check-floorplan-final` in make-signoff-r9 | met |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | clean at both levels; worst clock-pin slew at TT 40.7 ps at the column, 42.4 ps at the tile, against 60 ps | make-signoff-r9 | met |
-| SLVT share | at most 32% of cells per level | tile 1.7%, column 4.0% | `make check-slvt` in make-signoff-r9 | met |
-| Tile cells | about 26,000 (limit 52,000) | 21,733 at first synthesis, 24,572 synthesized in the sign-off run, 25,144 routed | tile-r1, make-signoff-r9 | within the estimate; MAC_COLUMNS = 4 |
-| Column top cells | about 14,000 (limit 28,000) | 11,292 synthesized from the patched RTL, 14,653 routed (release 1.1: 11,291 and 14,657) | make-signoff-r9, column_relock | within the estimate |
-| Relock ECO | goals of signoff/column_relock.toml | 3 cells added (at most 15), 7 removed (at most 7), 19 nets rerouted (at most 24); setup and hold within 0.2 and 0.3 ps of the base column's | make-signoff-r9, column_relock | met |
-| Power | - | tile 72.3 mW, column 590.1 mW in the workload (an estimate for the SRAMs) | make-signoff-r9 | - |
-| DRC, LVS | clean | clean at both levels (the deck ran on 40 of the tile's 196 windows of 10 um and on 353 of the column's 1,764, as the sign-off draws them; the kit has no LVS deck: the sign-off traces metal and vias to the cells' pins) | make-signoff-r9 | met |
+| Sustained MACs per tile, 32x64x64 product | at least 875 per mille | 982 per mille | bench `workload`, both sign-off runs of make-signoff-r10 | met |
+| Setup at SS, 5% OCV, 30 ps uncertainty, tile | 1.0 GHz | +101.5 ps in `func` (paths at the SRAMs are an estimate) | make-signoff-r10 | met |
+| Hold at FF (and SS, TT), tile | met | +13.0 ps at FF, both modes | make-signoff-r10 | met |
+| Setup at SS, column top | 1.0 GHz | +19.3 ps at SS in `func`, +681.6 ps in `shift` (an estimate, on the tile's Liberty) | make-signoff-r10 | met |
+| Hold, column top | met at every corner, both modes | +8.0 ps at FF in `func`, +5.9 ps in `shift` (an estimate, on the tile's Liberty) | make-signoff-r10 | met |
+| Flat timing across both levels with extracted parasitics | closes both modes at SS and FF | `func`: setup +16.1 ps at SS, hold +7.9 ps at FF; `shift`: hold +12.6 ps at SS, +5.9 ps at FF, every endpoint constrained | `make check-flat` in make-signoff-r10 | met |
+| Insertion delay from the PLL pin | 600 ps (700 ps on `axil_clk`) | `core_clk` 515.8 to 576.0 ps at SS; `axil_clk` 507.2 to 514.7 ps | `make check-clock` in make-signoff-r10 | met |
+| Skew across both levels | 100 ps | 68.9 ps at SS over 27,427 register and SRAM clock pins of both levels (109.8 ps at FF, reported, not judged) | `make check-clock` in make-signoff-r10 | met at SS |
+| Forwarded clocks, each against its own port registers | within 10 ps at SS and FF (the specification, section Forwarded clocks) | `core_clk_out` +0.6 ps at SS, -0.5 ps at FF; `axil_clk_out` +4.4 ps at SS, +2.2 ps at FF; `axil_clk_out` 24.8 ps (SS) and 65.3 ps (FF) ahead of `core_clk_out` | `make check-clock` in make-signoff-r10 | met |
+| Static IR drop | 2% on VDD, VSS, VDDA (tile 0.5%, column 1.5%) | tile 0.29% VDD, 0.29% VSS; column 1.00% VDD, 1.10% VSS, 0.07% VDDA; both levels added against 12.6 mV (2% of 0.63 V): VDD 9.03 mV (1.43%), VSS 9.70 mV (1.54%), VDDA 0.48 mV (0.08%); an estimate, with each SRAM at 5 mW | make-signoff-r10, its `make check-ir` | met |
+| Tile outline and utilization | near square, 54% at start | 131.706 x 131.760 um (core 127.386 x 127.440 um), 53.8% at floorplan, 56.5% routed | make-signoff-r10 | met |
+| Column outline | 172,500 to 172,900 um2 | 275.40 x 627.04 um, 172,687 um2 | make-signoff-r10 | met |
+| Top channels and layers | at most 12 um, routes to M7, M8/M9 power | spine 11.988 um, south channel 12.000 um, no signal wire above M7 | `make check-floorplan-final` in make-signoff-r10 | met |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | clean at both levels; worst clock-pin slew at TT 49.7 ps at the column, 42.4 ps at the tile, against 60 ps | make-signoff-r10 | met |
+| SLVT share | at most 32% of cells per level | tile 1.7%, column 3.6% | `make check-slvt` in make-signoff-r10 | met |
+| Tile cells | about 26,000 (limit 52,000) | 21,733 at first synthesis, 24,572 synthesized in the sign-off run, 25,144 routed | tile-r1, make-signoff-r10 | within the estimate; MAC_COLUMNS = 4 |
+| Column top cells | about 14,000 (limit 28,000) | 11,326 synthesized in the flow (11,317 in the sign-off's synthesis), 14,793 routed | make-signoff-r10 | within the estimate |
+| Power | - | tile 72.3 mW, column 590.1 mW in the workload (an estimate for the SRAMs) | make-signoff-r10 | - |
+| DRC, LVS | clean | clean at both levels (the deck ran on 40 of the tile's 196 windows of 10 um and on 353 of the column's 1,764, as the sign-off draws them; the kit has no LVS deck: the sign-off traces metal and vias to the cells' pins) | make-signoff-r10 | met |
 
 ## What is closed and what is open
 
@@ -144,19 +134,18 @@ Closed:
 - Release 1.3's sources: the relock change merged into rtl/, tb/ and model/, the AXI4-Lite slave's mend (design
   review rows H2 and H3) with the crossing reasons of signoff/column.toml that rest on it, the bench parts of run
   reset_axil that fail on release 1.2's slave (`make bench-base`), and the column's new layout from them
-  (column-r20) with the ECO stage's swap of hold buffers on setup paths.
+  (column-r20) with the ECO stage's swap of hold buffers on setup paths; and `make signoff` from a clean checkout
+  at 1e8ef58 (make-signoff-r10): SIGNOFF PASS at tile and column, the hand-off built and read back, and every
+  project check, each check seen to fail on a bad input on that build, and the release runs of the sign-off command
+  passed ([runs/release-1.3.rst](runs/release-1.3.rst)).
 - The hand-off views with both forwarded clocks: Liberty models with the `s_axil_*` arcs on `axil_clk_out` and an
   early model beside the late one at each corner, and chip-top SDC for each mode and corner with `axil_clk_out`'s
   early and late latency against `core_clk_out`, applied at a chip top around the models by `make handoff-check`.
 - The [integration notes](doc/integration.rst) for the chip integrator, with the hand-off views.
 
-Open for release 1.3: one `make signoff` from a clean checkout of 1e8ef58, the release runs of the sign-off command
-on that build, and `make check-faults`, `make scan-faults` and `make handoff-faults` on it. The figures above come
-from the development build and from the column's sign-off run on it, not from a clean-checkout run.
-
-Open for releases 1.1 and 1.2: nothing. What their release records list as not run stands
-([runs/release-1.1.rst](runs/release-1.1.rst), [runs/release-1.2.rst](runs/release-1.2.rst), What was not run), and
-signoff/pending lists nothing.
+Open for releases 1.1 to 1.3: nothing. What their release records list as not run stands
+([runs/release-1.1.rst](runs/release-1.1.rst), [runs/release-1.2.rst](runs/release-1.2.rst),
+[runs/release-1.3.rst](runs/release-1.3.rst), What was not run), and signoff/pending lists nothing.
 
 Known weaknesses, each found by a run or by reading the design:
 
@@ -170,7 +159,7 @@ Known weaknesses, each found by a run or by reading the design:
   distributor's ready register read +59.4 ps at SS on the estimate and -29.2 ps routed, after the FF hold steps had
   put two hold buffers on it. The route step now takes hold buffers off paths within its setup margin, and the check
   steps judge hold on the routed wires; no step repairs setup or hold after the route.
-- On column-r20, hold at FF in `shift` mode is +5.9 ps in the ECO stage's check and in flat timing, under the ECO
+- In release 1.3 (column-r20 and make-signoff-r10), hold at FF in `shift` mode is +5.9 ps in the ECO stage's check and in flat timing, under the ECO
   stage's own 10 ps margin (its repair had reached +10.1 ps on the placement estimate); the sign-off needs only a
   positive slack.
 - The bench run reset_axil catches release 1.2's withdrawn-write fault only at some phases of the reference cycle,
@@ -183,9 +172,9 @@ Known weaknesses, each found by a run or by reading the design:
   the sign-off's routing group shows a relapse.
 - The ECO stage's new route in column-r14 drew two M2 line ends 18 nm apart, which break the deck's M2.S.2 and M2.S.6
   short-edge rules; the router's rules lack them, and the sign-off counts neither class. Not mended. Neither rule
-  held a marker in the 353 windows of make-signoff-r6, of make-signoff-r7 or of column and column_relock in
-  make-signoff-r9.
-- Clock skew across both levels at FF is 116.1 ps in make-signoff-r9 (judged at SS only, 81.5 ps), set by the
+  held a marker in the 353 windows of make-signoff-r6, of make-signoff-r7, of column and column_relock in
+  make-signoff-r9 or of the column in make-signoff-r10 and its release run.
+- Clock skew across both levels at FF is 109.8 ps in make-signoff-r10 (judged at SS only, 68.9 ps), set by the
   AXI4-Lite registers behind the clock gate, whose path is cell delay and speeds up more from SS to FF than the
   tiles' SRAM clocks.
 - `axil_clk_out` can give one pulse while the PLL-clocked domains are still held in reset, when the PLL restarts
@@ -193,18 +182,24 @@ Known weaknesses, each found by a run or by reading the design:
   interface specification states it, and the bench checks that rule (runs/mutants-r2.rst).
 - The forwarded clocks are trimmed at SS and FF by master swaps only. `axil_clk_out`'s path speeds up about 12 ps
   more from SS to FF than its registers' path, so its best set sits near +6 ps at SS and -6 ps at FF in the ECO
-  stage's extraction; in flat timing of make-signoff-r9 it is +7.7 ps at SS, 2.3 ps inside the tolerance.
+  stage's extraction; in flat timing of make-signoff-r10 it is +4.4 ps at SS and +2.2 ps at FF.
 - The flow's own clock summaries take a lockup latch's arrival at its active falling edge, so they read more skew
   than the clock check, which takes every register's rising edge (115.7 ps against 72.0 ps at SS in column-r16).
   Only the clock check's figure is judged.
 - The hand-off's constraints measure the offset of `axil_clk_out` on the column's netlist with the tile's models
-  (23.0 ps ahead at SS, 68.0 ps at FF in make-signoff-r9), and the clock check on both netlists flat (19.8 ps and
-  66.7 ps). The two differ by up to 3.2 ps, which the constraints' early and late latencies cover.
+  (25.2 ps ahead at SS, 65.5 ps at FF in make-signoff-r10), and the clock check on both netlists flat (24.8 ps and
+  65.3 ps). The two differ by up to 0.4 ps (3.2 ps in make-signoff-r9), which the constraints' early and late
+  latencies cover.
 - The IR shares of the two levels are judged by the sign-off at 0.70 V. Against 0.63 V the tile's 2.04 mV is within
   its 0.5% share (3.15 mV), and the sum over both levels passes (`make check-ir`).
 - Two of the column's mutants survive every test (bit 27 of the configuration bridge's read register inverted, and
   `product_last` held at 1 in one MAC column). The specification, section Mutants that no test can catch, reasons
   that neither changes an output in functional mode; the sign-off's own proof did not finish for them.
+- The column's rtl group in the sign-off (RTL against the synthesized netlist) left four of its 9,924 compare points
+  undecided by proof, the upper four bits of the slave's relock factor register (`relock_value[4]` to `[7]`), and
+  compared them on 20,000 random cycles only; it passed with that note in column-r20's runs, in make-signoff-r10 and
+  in its release run. The slave loads that register only with a legal factor (5 to 10), whose upper bits are 0; why
+  the proof did not decide them was not looked into.
 - The AXI4-Lite reset fault (design review C8) was found by the sign-off's gate-level run from one random initial
   state; no directed bench run forces the slave's power-up state.
 - In release 1.1 a relock waits for the current ingress packet to end, so software must arm every tile it sends
