@@ -114,8 +114,10 @@ Notes of the sign-off runs
   cycles (relock_value[4], relock_value[5], relock_value[6] and 1 more)``: its proof left the four upper bits of
   the slave's relock factor register undecided (build/signoff/column/rtl/points.txt), and the group compared them
   on random cycles only. The slave loads that register only with a legal factor (5 to 10), whose upper four bits
-  are 0; why the proof did not decide them was not looked into. The same note stood in the development build's
-  runs of column-r20. The equiv group, which compares the synthesized netlist with the routed one, passed without
+  are 0. In the synthesized netlist (build/column/synth.v) and in the final one, each of these bits takes 0 at a
+  load, not its data bit (``relock_value[4]_reg``'s D is a NOR2 of its own QN and the load enable), which equals
+  the RTL only because the load requires a legal factor. Why the proof did not decide them was not looked into. The
+  same note stood in the development build's runs of column-r20. The equiv group, which compares the synthesized netlist with the routed one, passed without
   such a note.
 - The drc group ran the deck on 353 of the column's 1,764 windows and on 40 of the tile's 196, as the sign-off draws
   them, in the make run and in the release runs alike; none held a marker in a judged rule, and no M2.S.2 or M2.S.6

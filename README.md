@@ -198,8 +198,10 @@ Known weaknesses, each found by a run or by reading the design:
 - The column's rtl group in the sign-off (RTL against the synthesized netlist) left four of its 9,924 compare points
   undecided by proof, the upper four bits of the slave's relock factor register (`relock_value[4]` to `[7]`), and
   compared them on 20,000 random cycles only; it passed with that note in column-r20's runs, in make-signoff-r10 and
-  in its release run. The slave loads that register only with a legal factor (5 to 10), whose upper bits are 0; why
-  the proof did not decide them was not looked into.
+  in its release run. The slave loads that register only with a legal factor (5 to 10), whose upper bits are 0, and
+  in the synthesized and the final netlist each of these bits takes 0 at a load, not its data bit
+  (`relock_value[4]_reg`'s D is a NOR2 of its own QN and the load enable), which equals the RTL only because the
+  load requires a legal factor. Why the proof did not decide them was not looked into.
 - The AXI4-Lite reset fault (design review C8) was found by the sign-off's gate-level run from one random initial
   state; no directed bench run forces the slave's power-up state.
 - In release 1.1 a relock waits for the current ingress packet to end, so software must arm every tile it sends
