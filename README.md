@@ -29,7 +29,8 @@ Run reset_axil covers both faults and fails on release 1.2's slave (`make bench-
 release 1.2's ECO stays in eco/relock/. The column's ECO stage swaps the hold buffers on paths within its setup
 margin for plain buffers before its setup repair, since the first build missed setup by 29.2 ps through two of them
 ([runs/column-r19.rst](runs/column-r19.rst)). The build repeated the development build column-r20 exactly (the same
-final netlists, and the same DEF files and SPEF apart from their date lines), so the figures of both agree.
+final netlists, and the same DEF files and SPEF apart from their date lines), so the figures of both agree. The commits after 1e8ef58
+change documents, run records and the layout picture only.
 
 **Release 1.2, commit 95492fb: signed off.** One `make signoff` from a clean checkout of 95492fb (make-signoff-r9,
 [runs/release-1.2.rst](runs/release-1.2.rst)), with `build/` linked to an empty cache folder, from 20:25 to 23:47 UTC
